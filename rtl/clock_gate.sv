@@ -1,0 +1,16 @@
+// Clock gate
+module clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .ENA  (en),
+    .SE   (scan_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,298 @@
+// Factor unit
+module factor_unit (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         fr_valid,
+  output logic         fr_ready,
+  input  logic [255:0] fr_data,
+  input  logic [7:0]   fr_tag,
+  input  logic [6:0]   cfg_max_factor,
+  output logic         pd_valid,
+  input  logic         pd_ready,
+  output logic [7:0]   pd_tag,
+  output logic [31:0]  pd_handle,
+  output logic [1:0]   pd_domain,
+  output logic         pd_cull,
+  output logic [41:0]  pd_n,
+  output logic [143:0] pd_l,
+  output logic [143:0] pd_sa,
+  output logic [143:0] pd_sb
+);
+
+  localparam int FACTORS = 6;
+  localparam int LAST_STEP = 5;
+
+  localparam logic [1:0] TRIANGLE = 2'd0;
+  localparam logic [1:0] QUAD = 2'd1;
+  localparam logic [1:0] ISOLINE = 2'd2;
+  localparam logic [1:0] RESERVED = 2'd3;
+
+  localparam logic [1:0] INTEGER = 2'd0;
+  localparam logic [1:0] POW2 = 2'd1;
+  localparam logic [1:0] FRAC_ODD = 2'd2;
+  localparam logic [1:0] FRAC_EVEN = 2'd3;
+
+  // Split the record
+  logic [1:0]  fr_domain;
+  logic [1:0]  fr_mode;
+  logic [31:0] fr_handle;
+
+  assign fr_domain = fr_data[193:192];
+  assign fr_mode = fr_data[195:194];
+  assign fr_handle = fr_data[255:224];
+
+  // Find the clamp range of the mode
+  logic [6:0] max_factor;
+  logic [6:0] pow2_high;
+  logic [6:0] mode_high;
+  logic       mode_low_two;
+
+  // Treat 0 as 1 and anything above 64 as 64
+  assign max_factor = (cfg_max_factor == 7'd0) ? 7'd1 :
+                      (cfg_max_factor > 7'd64) ? 7'd64 : cfg_max_factor;
+
+  // Round the limit down to a power of two
+  always_comb begin
+    pow2_high = 7'd1;
+    for (int b = 1; b < 7; b++) begin
+      if (max_factor[b]) pow2_high = 7'(1 << b);
+    end
+  end
+
+  // Select the mode's bounds
+  always_comb begin
+    mode_low_two = 1'b0;
+    case (fr_mode)
+      POW2:      mode_high = pow2_high;
+      FRAC_ODD:  mode_high = (max_factor > 7'd63) ? 7'd63 : max_factor;
+      FRAC_EVEN: begin
+        mode_high = (max_factor < 7'd2) ? 7'd2 : max_factor;
+        mode_low_two = 1'b1;
+      end
+      default:   mode_high = max_factor;
+    endcase
+  end
+
+  // Decode each factor to clamped fixed point
+  logic [FACTORS-1:0][14:0] decode_fixed;
+  logic [FACTORS-1:0]       decode_positive;
+  logic                     decode_cull;
+
+  for (genvar i = 0; i < FACTORS; i++) begin : g_decode
+    logic       integer_range;
+    logic       low_two;
+    logic [6:0] high;
+
+    // Keep the isoline density factor integer
+    assign integer_range = (i == 0) && (fr_domain == ISOLINE);
+    assign low_two = integer_range ? 1'b0 : mode_low_two;
+    assign high = integer_range ? max_factor : mode_high;
+
+    factor_decode u_decode (
+      .value    (fr_data[32*i +: 32]),
+      .low_two  (low_two),
+      .high     (high),
+      .fixed    (decode_fixed[i]),
+      .positive (decode_positive[i])
+    );
+  end
+
+  // Ignore the reserved bits and the inside factors' signs
+  logic unused_bits;
+
+  assign unused_bits = ^{fr_data[223:196], decode_positive[5:4]};
+
+  // Cull on a used edge factor that is NaN or not above zero
+  assign decode_cull = (fr_domain == RESERVED) || !decode_positive[0] || !decode_positive[1] ||
+                       (!decode_positive[2] && (fr_domain != ISOLINE)) ||
+                       (!decode_positive[3] && (fr_domain == QUAD));
+
+  // Hold the decoded record
+  logic                     decoded_valid;
+  logic [FACTORS-1:0][14:0] decoded_fixed;
+  logic [7:0]               decoded_tag;
+  logic [31:0]              decoded_handle;
+  logic [1:0]               decoded_domain;
+  logic [1:0]               decoded_mode;
+  logic                     decoded_cull;
+
+  logic divide_load;
+
+  // Accept a record whenever the held one moves on
+  assign fr_ready = !decoded_valid || divide_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decoded_valid <= 1'b0;
+      decoded_fixed <= '0;
+      decoded_tag <= '0;
+      decoded_handle <= '0;
+      decoded_domain <= '0;
+      decoded_mode <= '0;
+      decoded_cull <= 1'b0;
+    end else if (fr_valid && fr_ready) begin
+      decoded_valid <= 1'b1;
+      decoded_fixed <= decode_fixed;
+      decoded_tag <= fr_tag;
+      decoded_handle <= fr_handle;
+      decoded_domain <= fr_domain;
+      decoded_mode <= fr_mode;
+      decoded_cull <= decode_cull;
+    end else if (divide_load) begin
+      decoded_valid <= 1'b0;
+    end
+  end
+
+  // Count segments and divisors
+  logic [FACTORS-1:0]       single;
+  logic [FACTORS-1:0]       bump;
+  logic [FACTORS-1:0][6:0]  count_segments;
+  logic [FACTORS-1:0][14:0] count_divisor;
+  logic [FACTORS-1:0][15:0] count_divisor3;
+
+  // Find single-segment factors, exactly 1.0 after the clamp
+  for (genvar i = 0; i < FACTORS; i++) begin : g_single
+    assign single[i] = decoded_fixed[i] == 15'd256;
+  end
+
+  // Bump a single-segment inside factor to two when the patch has a larger factor
+  always_comb begin
+    bump = '0;
+    if (decoded_domain == QUAD) begin
+      bump[4] = single[4] && !(&{single[5], single[3:0]});
+      bump[5] = single[5] && !(&single[4:0]);
+    end else if (decoded_domain == TRIANGLE) begin
+      bump[4] = single[4] && !(&single[2:0]);
+    end
+  end
+
+  // Count each factor in its own mode
+  for (genvar i = 0; i < FACTORS; i++) begin : g_count
+    logic [1:0] mode;
+
+    assign mode = ((i == 0) && (decoded_domain == ISOLINE)) ? INTEGER : decoded_mode;
+
+    segment_count u_count (
+      .mode     (mode),
+      .bump     (bump[i]),
+      .fixed    (decoded_fixed[i]),
+      .segments (count_segments[i]),
+      .divisor  (count_divisor[i]),
+      .divisor3 (count_divisor3[i])
+    );
+  end
+
+  // Divide in six cycles of four quotient bits
+  logic                     divide_valid;
+  logic [2:0]               divide_step;
+  logic [7:0]               divide_tag;
+  logic [31:0]              divide_handle;
+  logic [1:0]               divide_domain;
+  logic                     divide_cull;
+
+  logic                     finishing;
+  logic                     output_free;
+  logic                     divide_last;
+  logic                     divide_done;
+  logic                     divide_advance;
+
+  logic [FACTORS-1:0][23:0] divide_quotient;
+  logic [FACTORS-1:0][20:0] divide_partial;
+  logic [FACTORS-1:0][6:0]  divide_segments;
+
+  // Hand a result over only to an empty output stage, so that no enable here waits on pd_ready
+  assign output_free = !pd_valid && !finishing;
+  assign divide_last = divide_valid && (divide_step == 3'(LAST_STEP));
+  assign divide_done = divide_last && output_free;
+  assign divide_advance = divide_valid && (!divide_last || output_free);
+  assign divide_load = decoded_valid && (!divide_valid || divide_done);
+
+  for (genvar i = 0; i < FACTORS; i++) begin : g_divide
+    step_divider u_divider (
+      .clk           (clk),
+      .rst           (rst),
+      .load          (divide_load),
+      .advance       (divide_advance),
+      .divisor       (count_divisor[i]),
+      .divisor3      (count_divisor3[i]),
+      .segments      (count_segments[i]),
+      .quotient_next (divide_quotient[i]),
+      .partial_next  (divide_partial[i]),
+      .segments_held (divide_segments[i])
+    );
+  end
+
+  // Track the patch being divided
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      divide_valid <= 1'b0;
+      divide_step <= '0;
+      divide_tag <= '0;
+      divide_handle <= '0;
+      divide_domain <= '0;
+      divide_cull <= 1'b0;
+    end else if (divide_load) begin
+      divide_valid <= 1'b1;
+      divide_step <= '0;
+      divide_tag <= decoded_tag;
+      divide_handle <= decoded_handle;
+      divide_domain <= decoded_domain;
+      divide_cull <= decoded_cull;
+    end else if (divide_done) begin
+      divide_valid <= 1'b0;
+    end else if (divide_advance) begin
+      divide_step <= divide_step + 3'd1;
+    end
+  end
+
+  // Finish the short steps from the partial product
+  logic [FACTORS-1:0][23:0] short_a;
+  logic [FACTORS-1:0][23:0] short_b;
+
+  for (genvar i = 0; i < FACTORS; i++) begin : g_short
+    short_steps u_short (
+      .partial  (pd_sa[24*i +: 21]),
+      .segments (pd_n[7*i +: 7]),
+      .nibble   (pd_l[24*i +: 4]),
+      .short_a  (short_a[i]),
+      .short_b  (short_b[i])
+    );
+  end
+
+  // The short steps finish in place: a result first parks its partial product in pd_sa,
+  // and the next cycle overwrites it with the short steps. This frees the divider a cycle
+  // early without a second set of result registers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pd_valid <= 1'b0;
+      finishing <= 1'b0;
+      pd_tag <= '0;
+      pd_handle <= '0;
+      pd_domain <= '0;
+      pd_cull <= 1'b0;
+      pd_n <= '0;
+      pd_l <= '0;
+      pd_sa <= '0;
+      pd_sb <= '0;
+    end else if (divide_done) begin
+      finishing <= 1'b1;
+      pd_tag <= divide_tag;
+      pd_handle <= divide_handle;
+      pd_domain <= divide_domain;
+      pd_cull <= divide_cull;
+      pd_n <= divide_segments;
+      for (int i = 0; i < FACTORS; i++) begin
+        pd_l[24*i +: 24] <= divide_quotient[i];
+        pd_sa[24*i +: 24] <= {3'd0, divide_partial[i]};
+      end
+    end else if (finishing) begin
+      finishing <= 1'b0;
+      pd_valid <= 1'b1;
+      pd_sa <= short_a;
+      pd_sb <= short_b;
+    end else if (pd_valid && pd_ready) begin
+      pd_valid <= 1'b0;
+    end
+  end
+
+endmodule

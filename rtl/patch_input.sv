@@ -1,0 +1,92 @@
+// Patch input skid buffer
+module patch_input (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         accept_en,
+  input  logic         hs_valid,
+  output logic         hs_ready,
+  input  logic [255:0] hs_data,
+  output logic         rec_valid,
+  input  logic         rec_ready,
+  output logic [255:0] rec_data,
+  output logic         rec_accepted,
+  output logic         input_idle
+);
+
+  logic         main_valid;
+  logic [255:0] main_data;
+  logic         spare_valid;
+  logic [255:0] spare_data;
+  logic         take_in;
+  logic         take_out;
+  logic         main_open;
+  logic         main_load;
+  logic         spare_load;
+  logic         main_valid_next;
+  logic         spare_valid_next;
+  logic         main_clk;
+  logic         spare_clk;
+
+  assign take_in = hs_valid & hs_ready;
+  assign take_out = main_valid & rec_ready;
+  assign main_open = ~main_valid | take_out;
+
+  // Refill the main entry from the spare entry first, to keep order
+  assign main_load = main_open & (spare_valid | take_in);
+  assign spare_load = take_in & ~(main_open & ~spare_valid);
+
+  assign main_valid_next = main_open ? (spare_valid | take_in) : 1'b1;
+  assign spare_valid_next = main_open ? (spare_valid & take_in) : (spare_valid | take_in);
+
+  // Update the entry flags and the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      hs_ready <= 1'b0;
+      rec_accepted <= 1'b0;
+    end else begin
+      main_valid <= main_valid_next;
+      spare_valid <= spare_valid_next;
+      hs_ready <= accept_en & ~(main_valid_next & spare_valid_next);
+      rec_accepted <= take_in;
+    end
+  end
+
+  // Gate the data registers, open during reset
+  clock_gate u_main_gate (
+    .clk     (clk),
+    .en      (main_load | rst),
+    .scan_en (scan_en),
+    .gclk    (main_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk     (clk),
+    .en      (spare_load | rst),
+    .scan_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    if (rst) begin
+      main_data <= '0;
+    end else begin
+      main_data <= spare_valid ? spare_data : hs_data;
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    if (rst) begin
+      spare_data <= '0;
+    end else begin
+      spare_data <= hs_data;
+    end
+  end
+
+  assign rec_valid = main_valid;
+  assign rec_data = main_data;
+  assign input_idle = ~main_valid & ~spare_valid;
+
+endmodule

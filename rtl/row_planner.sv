@@ -1,0 +1,1807 @@
+// Row planner
+module row_planner #(
+  parameter int CMDS = 4,
+  localparam int QB = $clog2(CMDS)
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // Patch descriptors
+  input  logic         pd_valid,
+  output logic         pd_ready,
+  input  logic [7:0]   pd_tag,
+  input  logic [31:0]  pd_handle,
+  input  logic [1:0]   pd_domain,
+  input  logic         pd_cull,
+  input  logic [41:0]  pd_n,
+  input  logic [143:0] pd_l,
+  input  logic [143:0] pd_sa,
+  input  logic [143:0] pd_sb,
+
+  // Reuse cache banks
+  output logic [3:0]   rc_ce,
+  output logic [3:0]   rc_we,
+  output logic [31:0]  rc_addr,
+  output logic [255:0] rc_wd,
+  input  logic [255:0] rc_rd,
+
+  // Lane rows to the dealer
+  output logic         row_valid,
+  input  logic         row_space,
+  output logic [6:0]   row_points,
+  output logic [6:0]   row_short_a,
+  output logic [6:0]   row_short_b,
+  output logic [4:0]   row_table,
+  output logic         row_first,
+  output logic         row_last,
+  output logic [23:0]  row_t0,
+  output logic [23:0]  row_full,
+  output logic [23:0]  row_delta_a,
+  output logic [23:0]  row_delta_b,
+  output logic [55:0]  row_map,
+  output logic         row_wait,
+  output logic         resend_hold,
+  output logic         resend_clear,
+
+  // Resent corners and patch bounds to the vertex merge
+  output logic [1:0]   resend_push,
+  output logic [1:0][42:0] resend_data,
+  input  logic         resend_space,
+  output logic         patch_open,
+  output logic [40:0]  patch_info,
+  output logic         patch_grow,
+  output logic         patch_close,
+  output logic [15:0]  patch_length,
+  input  logic         patch_space,
+
+  // Strip commands
+  output logic         sc_valid,
+  input  logic         sc_ready,
+  output logic [1:0]   sc_kind,
+  output logic [7:0]   sc_tag,
+  output logic         sc_first,
+  output logic         sc_last,
+  output logic         sc_lines,
+  output logic [6:0]   sc_a_length,
+  output logic         sc_a_head_valid,
+  output logic [15:0]  sc_a_head,
+  output logic [15:0]  sc_a_start,
+  output logic [6:0]   sc_a_run,
+  output logic         sc_a_desc,
+  output logic         sc_a_tail_valid,
+  output logic [15:0]  sc_a_tail,
+  output logic [6:0]   sc_b_length,
+  output logic         sc_b_head_valid,
+  output logic [15:0]  sc_b_head,
+  output logic [15:0]  sc_b_start,
+  output logic [6:0]   sc_b_run,
+  output logic         sc_b_desc,
+  output logic         sc_b_tail_valid,
+  output logic [15:0]  sc_b_tail,
+  output logic [15:0]  sc_oldest,
+  output logic [15:0]  sc_newest,
+  output logic         seq_floor_valid,
+  output logic [7:0]   seq_floor_tag,
+  output logic [15:0]  seq_floor,
+
+  output logic         idle
+);
+
+  localparam logic [23:0] ONE = 24'h800000;
+  localparam logic [23:0] HALF_LSB = 24'd128;
+  localparam logic [6:0]  NONE = 7'h7f;
+
+  localparam logic [2:0] OP_ROW = 3'd0;
+  localparam logic [2:0] OP_REUSE = 3'd1;
+  localparam logic [2:0] OP_STITCH = 3'd2;
+  localparam logic [2:0] OP_LINE = 3'd3;
+  localparam logic [2:0] OP_CULL = 3'd4;
+
+  localparam logic [1:0] FROM_NEXT = 2'd0;
+  localparam logic [1:0] FROM_START = 2'd1;
+  localparam logic [1:0] FROM_CENTER = 2'd2;
+  localparam logic [1:0] FROM_CACHE = 2'd0;
+  localparam logic [1:0] FROM_NEAR = 2'd1;
+  localparam logic [1:0] FROM_INNER = 2'd2;
+
+  localparam logic [2:0] PUT_START = 3'd1;
+  localparam logic [2:0] PUT_NEAR = 3'd2;
+  localparam logic [2:0] PUT_INNER = 3'd3;
+  localparam logic [2:0] PUT_CENTER = 3'd4;
+  localparam logic [2:0] PUT_CACHE = 3'd5;
+
+  localparam logic [1:0] CMD_STRIP = 2'd0;
+  localparam logic [1:0] CMD_LINE = 2'd1;
+  localparam logic [1:0] CMD_EMPTY = 2'd2;
+  localparam logic [1:0] CMD_LIST = 2'd3;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [1:0] e;
+    logic [5:0] r;
+  } op_t;
+
+  typedef struct packed {
+    logic       read_e;
+    logic       read_z;
+    logic [1:0] bank;
+    logic [5:0] ring;
+  } fetch_t;
+
+  typedef struct packed {
+    logic [15:0] pos;
+    logic [15:0] u;
+    logic [15:0] v;
+  } corner_t;
+
+  typedef struct packed {
+    logic [6:0]  length;
+    logic        head_valid;
+    logic [15:0] head;
+    logic [15:0] start;
+    logic [6:0]  run;
+    logic        desc;
+    logic        tail_valid;
+    logic [15:0] tail;
+  } list_t;
+
+  // Everything the planner needs of one operation
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [1:0]  e;
+    logic [5:0]  r;
+    logic        first_op;
+    logic        row_sent;
+    logic        last_op;
+    logic        last_cmd;
+    logic        last_wedge;
+    logic        quad;
+    logic [6:0]  points;
+    logic        tail_corner;
+    logic [6:0]  short_a;
+    logic [6:0]  short_b;
+    logic [2:0]  factor;
+    logic [23:0] t0;
+    logic [55:0] map;
+    logic [31:0] first_uv;
+    logic [31:0] last_uv;
+    logic [3:0]  check;
+    logic        z1_alias;
+    logic [1:0]  src_e;
+    logic [1:0]  src_e1;
+    logic [1:0]  src_z;
+    logic        src_z1;
+    logic [1:0]  canon_e;
+    logic [1:0]  canon_z;
+    logic [1:0]  canon_one;
+    logic [1:0]  put_first;
+    logic [2:0]  put_last;
+    logic [1:0]  canon_first;
+    logic [1:0]  canon_last;
+    logic [1:0]  bank_last;
+    logic        mark_row0;
+    logic        mark_row1;
+    logic        more_after;
+    logic        next_reuse;
+    logic        nu_ge_nv;
+    logic [6:0]  alpha;
+  } plan_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  kind;
+    logic [7:0]  tag;
+    logic        first;
+    logic        last;
+    logic        lines;
+    list_t       a;
+    list_t       b;
+    logic [15:0] oldest;
+    logic [15:0] newest;
+  } command_t;
+
+  // Descriptor of the patch being walked
+  logic [1:0]        desc_domain;
+  logic [7:0]        desc_tag;
+  logic [31:0]       desc_handle;
+  logic [5:0][6:0]   fn;
+  logic [5:0][23:0]  fl;
+  logic [5:0][23:0]  fsa;
+  logic [5:0][23:0]  fsb;
+
+  // Patch shape
+  typedef struct packed {
+    logic       quad;
+    logic       triangle;
+    logic       iso;
+    logic       culled;
+    logic [5:0] rings;
+    logic       fill;
+    logic       horiz;
+    logic       equal;
+    logic       nu_ge_nv;
+    logic [1:0] fill_wedge;
+    logic [1:0] last_wedge;
+    logic       last_rows;
+    logic [6:0] lines;
+  } shape_t;
+
+  shape_t shape;
+  shape_t shape_in;
+
+  // Operation pipeline: the fetch stage reads the cache for its operation, the ring stage
+  // computes its geometry, and the plan stage holds it for the planner.
+  logic   fetch_valid;
+  op_t    fetch_op;
+  fetch_t fetch_info;
+  logic   ring_valid;
+  op_t    ring_op;
+  fetch_t ring_info;
+  logic   plan_valid;
+  plan_t  plan;
+  corner_t read_e;
+  corner_t read_z;
+
+  // Table of the ring stage's row, and the short slots of the two inner tables
+  logic [2:0]  ring_factor;
+  logic [6:0]  slot_a_a;
+  logic [6:0]  slot_b_a;
+  logic [6:0]  slot_a_b;
+  logic [6:0]  slot_b_b;
+
+  // Ring values of the ring stage: table positions at r, r + 1 and n - r
+  logic [23:0] lo_a;
+  logic [23:0] next_a;
+  logic [23:0] hi_a;
+  logic [23:0] lo_b;
+  logic [23:0] next_b;
+  logic [23:0] hi_b;
+  logic [23:0] third;
+  logic [1:0]  third_rem;
+
+  // Triangle: 2 L, 2 Sa and 2 Sb of the inside factor divided by three
+  logic [2:0][27:0] div_word;
+  logic [2:0][1:0]  div_rem;
+  logic [2:0]       div_count;
+  logic             div_busy;
+  logic             third_pending;
+
+  logic  advance;
+  logic  geometry_ok;
+  logic  plan_may_row;
+  logic  taken;
+  logic  accept;
+  op_t   op1_in;
+  op_t   op2_in;
+  logic  op1_valid_in;
+  logic  op2_valid_in;
+  op_t   next_fetch;
+  logic  next_fetch_valid;
+  fetch_t next_info;
+  fetch_t op2_info;
+  plan_t geometry;
+  plan_t op0_plan;
+  fetch_t read_pick;
+  logic  read_pick_valid;
+  logic [1:0] read_bank;
+
+  // Factor short slots
+  function automatic logic [6:0] slot_a(input logic [6:0] n);
+    if (n < 7'd2) begin
+      slot_a = NONE;
+    end else if (n[0]) begin
+      slot_a = (n - 7'd3) >> 1;
+    end else begin
+      slot_a = (n >> 1) - 7'd1;
+    end
+  endfunction
+
+  function automatic logic [6:0] slot_b(input logic [6:0] n);
+    if (n < 7'd2) begin
+      slot_b = NONE;
+    end else if (n[0]) begin
+      slot_b = (n + 7'd1) >> 1;
+    end else begin
+      slot_b = n >> 1;
+    end
+  endfunction
+
+  // Step kinds: 0 full, 1 short a, 2 short b, 3 whole edge. Slot a is 0 for 2 and 3 segments,
+  // slot a is 1 for 4 and 5 and slot b is 1 for 2; the last step is short b for 2 and 3.
+  function automatic logic [1:0] kind_first(input logic [6:0] n);
+    kind_first = (n == 7'd1) ? 2'd3 : (((n == 7'd2) | (n == 7'd3)) ? 2'd1 : 2'd0);
+  endfunction
+
+  function automatic logic [1:0] kind_second(input logic [6:0] n);
+    kind_second = (n == 7'd2) ? 2'd2 : (((n == 7'd4) | (n == 7'd5)) ? 2'd1 : 2'd0);
+  endfunction
+
+  function automatic logic [1:0] kind_last(input logic [6:0] n);
+    kind_last = (n == 7'd1) ? 2'd3 : (((n == 7'd2) | (n == 7'd3)) ? 2'd2 : 2'd0);
+  endfunction
+
+  function automatic logic [23:0] step_of(input logic [1:0] kind, input logic [23:0] full,
+                                          input logic [23:0] short_a, input logic [23:0] short_b);
+    case (kind)
+      2'd1: step_of = short_a;
+      2'd2: step_of = short_b;
+      2'd3: step_of = ONE;
+      default: step_of = full;
+    endcase
+  endfunction
+
+  // Factor fields by index; indexes past the last factor read the last one
+  function automatic logic [6:0] factor_n(input logic [5:0][6:0] a, input logic [2:0] i);
+    case (i)
+      3'd0: factor_n = a[0];
+      3'd1: factor_n = a[1];
+      3'd2: factor_n = a[2];
+      3'd3: factor_n = a[3];
+      3'd4: factor_n = a[4];
+      default: factor_n = a[5];
+    endcase
+  endfunction
+
+  function automatic logic [23:0] factor_word(input logic [5:0][23:0] a, input logic [2:0] i);
+    case (i)
+      3'd0: factor_word = a[0];
+      3'd1: factor_word = a[1];
+      3'd2: factor_word = a[2];
+      3'd3: factor_word = a[3];
+      3'd4: factor_word = a[4];
+      default: factor_word = a[5];
+    endcase
+  endfunction
+
+  // Round a table position to 16 bits; bits below the rounding half do not matter
+  function automatic logic [15:0] round16(input logic [23:7] x);
+    round16 = x[23:8] + {15'd0, x[7]};
+  endfunction
+
+  function automatic logic [25:0] widen(input logic [23:0] x);
+    widen = {2'b00, x};
+  endfunction
+
+  // Shape helpers read only some fields of the shape
+  /* verilator lint_off UNUSEDSIGNAL */
+
+  // Shared entry of a corner of the innermost ring
+  function automatic logic [1:0] canon(input shape_t s, input logic [1:0] c);
+    if (s.fill) begin
+      canon = c;
+    end else if (s.triangle | s.equal) begin
+      canon = 2'd0;
+    end else if (s.horiz) begin
+      canon = ((c == 2'd1) | (c == 2'd2)) ? 2'd1 : 2'd0;
+    end else begin
+      canon = ((c == 2'd0) | (c == 2'd1)) ? 2'd0 : 2'd2;
+    end
+  endfunction
+
+  // The second long side of a degenerate innermost line reuses the first
+  function automatic logic substitute(input shape_t s, input logic [1:0] e, input logic [5:0] r);
+    substitute = s.quad & ~s.fill & ~s.equal & (r == s.rings)
+                 & ((s.horiz & (e == 2'd2)) | (~s.horiz & (e == 2'd3)));
+  endfunction
+
+  // Operation after op in walk order; valid is low past the patch's last operation
+  function automatic logic [11:0] next_op(input shape_t s, input op_t op);
+    op_t n;
+    logic v;
+    n = op;
+    v = 1'b1;
+    case (op.kind)
+      OP_ROW: begin
+        if (op.r < s.rings) begin
+          n.r = op.r + 6'd1;
+          n.kind = substitute(s, op.e, op.r + 6'd1) ? OP_REUSE : OP_ROW;
+        end else if (s.fill & (op.e == s.fill_wedge)) begin
+          n.kind = s.quad ? OP_REUSE : OP_STITCH;
+        end else if (op.e != s.last_wedge) begin
+          n.kind = OP_ROW;
+          n.e = op.e + 2'd1;
+          n.r = 6'd0;
+        end else begin
+          v = 1'b0;
+        end
+      end
+      OP_REUSE: begin
+        if (op.e != s.last_wedge) begin
+          n.kind = OP_ROW;
+          n.e = op.e + 2'd1;
+          n.r = 6'd0;
+        end else begin
+          v = 1'b0;
+        end
+      end
+      OP_LINE: begin
+        if ({1'b0, op.r} + 7'd1 < s.lines) begin
+          n.r = op.r + 6'd1;
+        end else begin
+          v = 1'b0;
+        end
+      end
+      default: v = 1'b0;
+    endcase
+    next_op = {v, n};
+  endfunction
+
+  // Cache reads an operation needs: the next ring's corners of its own wedge and of corner 0
+  function automatic fetch_t fetch_of(input shape_t s, input op_t op);
+    fetch_t f;
+    f.bank = op.e;
+    f.ring = op.r + 6'd1;
+    f.read_e = (op.kind == OP_ROW) & (op.e != 2'd0) & ({1'b0, op.r} + 7'd4 <= {1'b0, s.rings});
+    f.read_z = (op.kind == OP_ROW) & (op.e == s.last_wedge) & ({1'b0, op.r} + 7'd2 <= {1'b0, s.rings});
+    fetch_of = f;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Table of an operation's row
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [2:0] factor_of(input shape_t s, input op_t op);
+    if (op.kind == OP_LINE) begin
+      factor_of = 3'd1;
+    end else if (op.kind == OP_REUSE) begin
+      factor_of = s.nu_ge_nv ? 3'd4 : 3'd5;
+    end else if (op.r == 6'd0) begin
+      factor_of = {1'b0, op.e};
+    end else begin
+      factor_of = (s.quad & op.e[0]) ? 3'd5 : 3'd4;
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Step kind at slot i of a table with short slots a and b
+  function automatic logic [1:0] kind_at(input logic one, input logic [6:0] a, input logic [6:0] b,
+                                         input logic [6:0] i);
+    if (one) begin
+      kind_at = 2'd3;
+    end else if (i == a) begin
+      kind_at = 2'd1;
+    end else if (i == b) begin
+      kind_at = 2'd2;
+    end else begin
+      kind_at = 2'd0;
+    end
+  endfunction
+
+  // Patch shape from a descriptor
+  always_comb begin
+    logic [5:2][6:0] n;
+    logic [6:0] inner;
+    n = pd_n[41:14];
+    shape_in.culled = pd_cull | (pd_domain == 2'd3);
+    shape_in.quad = (pd_domain == 2'd1) & ~shape_in.culled;
+    shape_in.triangle = (pd_domain == 2'd0) & ~shape_in.culled;
+    shape_in.iso = (pd_domain == 2'd2) & ~shape_in.culled;
+    inner = shape_in.quad ? ((n[4] < n[5]) ? n[4] : n[5]) : n[4];
+    shape_in.rings = inner[6:1];
+    shape_in.fill = inner[0];
+    shape_in.horiz = n[4] > n[5];
+    shape_in.equal = n[4] == n[5];
+    shape_in.nu_ge_nv = n[4] >= n[5];
+    shape_in.fill_wedge = (shape_in.quad & (n[4] < n[5])) ? 2'd3 : 2'd2;
+    shape_in.last_wedge = shape_in.quad ? 2'd3 : 2'd2;
+    shape_in.lines = pd_n[6:0];
+    if (shape_in.quad) begin
+      shape_in.last_rows = (n[3] >= 7'd2)
+                           | ((inner[6:1] >= 6'd1) & (n[5] >= 7'd4)
+                              & ~((inner[6:1] == 6'd1) & ~inner[0] & (n[4] < n[5])));
+    end else begin
+      shape_in.last_rows = (n[2] >= 7'd2) | ((inner[6:1] >= 6'd1) & (n[4] >= 7'd4));
+    end
+  end
+
+  // Second and third operations of a new patch
+  always_comb begin
+    op_t op0;
+    op0.kind = shape_in.culled ? OP_CULL : (shape_in.iso ? OP_LINE : OP_ROW);
+    op0.e = 2'd0;
+    op0.r = 6'd0;
+    {op1_valid_in, op1_in} = next_op(shape_in, op0);
+    {op2_valid_in, op2_in} = next_op(shape_in, op1_in);
+    op2_valid_in = op2_valid_in & op1_valid_in;
+    op2_info = fetch_of(shape_in, op2_in);
+  end
+
+  // Move the operation pipeline when the plan stage is free and the ring stage can compute
+  assign geometry_ok = ~(shape.triangle & (div_busy | third_pending) & (ring_op.kind == OP_ROW) & (ring_op.r != 6'd0));
+  assign advance = (~plan_valid | taken) & (~ring_valid | geometry_ok);
+  assign pd_ready = ~ring_valid & (~plan_valid | taken) & row_space & ~(plan_valid & plan_may_row);
+  assign accept = pd_valid & pd_ready;
+
+  always_comb begin
+    {next_fetch_valid, next_fetch} = next_op(shape, fetch_op);
+    next_fetch_valid = next_fetch_valid & fetch_valid;
+    next_info = fetch_of(shape, next_fetch);
+  end
+
+  // Descriptor and operation registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_domain <= 2'd0;
+      desc_tag <= 8'd0;
+      desc_handle <= 32'd0;
+      fn <= '0;
+      fl <= '0;
+      fsa <= '0;
+      fsb <= '0;
+      shape <= '0;
+      fetch_valid <= 1'b0;
+      fetch_op <= '0;
+      fetch_info <= '0;
+      ring_valid <= 1'b0;
+      ring_op <= '0;
+      ring_info <= '0;
+      ring_factor <= 3'd0;
+      slot_a_a <= 7'd0;
+      slot_b_a <= 7'd0;
+      slot_a_b <= 7'd0;
+      slot_b_b <= 7'd0;
+    end else if (accept) begin
+      desc_domain <= pd_domain;
+      desc_tag <= pd_tag;
+      desc_handle <= pd_handle;
+      fn <= pd_n;
+      fl <= pd_l;
+      fsa <= pd_sa;
+      fsb <= pd_sb;
+      shape <= shape_in;
+      ring_valid <= op1_valid_in;
+      ring_op <= op1_in;
+      ring_info <= fetch_of(shape_in, op1_in);
+      ring_factor <= factor_of(shape_in, op1_in);
+      slot_a_a <= slot_a(shape_in.iso ? pd_n[6:0] : pd_n[34:28]);
+      slot_b_a <= slot_b(shape_in.iso ? pd_n[6:0] : pd_n[34:28]);
+      slot_a_b <= slot_a(pd_n[41:35]);
+      slot_b_b <= slot_b(pd_n[41:35]);
+      fetch_valid <= op2_valid_in;
+      fetch_op <= op2_in;
+      fetch_info <= op2_info;
+    end else if (advance) begin
+      ring_valid <= fetch_valid;
+      ring_op <= fetch_op;
+      ring_info <= fetch_info;
+      ring_factor <= factor_of(shape, fetch_op);
+      fetch_valid <= next_fetch_valid;
+      fetch_op <= next_fetch;
+      fetch_info <= next_info;
+    end
+  end
+
+  // Divide the triangle's doubled steps by three, seven bits a cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      div_word <= '0;
+      div_rem <= '0;
+      div_count <= 3'd0;
+      div_busy <= 1'b0;
+    end else if (accept) begin
+      div_word[0] <= {3'd0, pd_l[4*24 +: 24], 1'b0};
+      div_word[1] <= {3'd0, pd_sa[4*24 +: 24], 1'b0};
+      div_word[2] <= {3'd0, pd_sb[4*24 +: 24], 1'b0};
+      div_rem <= '0;
+      div_count <= 3'd0;
+      div_busy <= shape_in.triangle & (shape_in.rings != 6'd0);
+    end else if (div_busy) begin
+      for (int k = 0; k < 3; k++) begin
+        logic [1:0] rem;
+        logic [27:0] word;
+        logic [2:0] t;
+        rem = div_rem[k];
+        word = div_word[k];
+        for (int b = 0; b < 7; b++) begin
+          t = {rem, word[27]};
+          word = {word[26:0], t >= 3'd3};
+          rem = (t >= 3'd3) ? 2'(t - 3'd3) : t[1:0];
+        end
+        div_word[k] <= word;
+        div_rem[k] <= rem;
+      end
+      div_count <= div_count + 3'd1;
+      div_busy <= (div_count != 3'd3);
+    end
+  end
+
+  // Ring values for the ring stage's operation
+  always_ff @(posedge clk) begin
+    logic [2:0] fa;
+    logic [6:0] na;
+    logic [6:0] nb;
+    logic [1:0] k0;
+    logic [1:0] k1;
+    logic [1:0] kh;
+    if (rst) begin
+      lo_a <= 24'd0;
+      next_a <= 24'd0;
+      hi_a <= 24'd0;
+      lo_b <= 24'd0;
+      next_b <= 24'd0;
+      hi_b <= 24'd0;
+      third <= 24'd0;
+      third_rem <= 2'd0;
+      third_pending <= 1'b0;
+    end else if (accept) begin
+      // Start at ring 1 (line 1), or at ring 0 of wedge 1 when wedge 0 has one ring
+      logic [5:0][6:0] n;
+      logic [5:0][23:0] l;
+      logic [5:0][23:0] sa;
+      logic [5:0][23:0] sb;
+      logic [23:0] s0;
+      logic [23:0] s1;
+      logic [23:0] sh;
+      n = pd_n;
+      l = pd_l;
+      sa = pd_sa;
+      sb = pd_sb;
+      fa = shape_in.iso ? 3'd0 : 3'd4;
+      if (op1_in.r == 6'd0) begin
+        lo_a <= 24'd0;
+        next_a <= step_of(kind_first(n[fa]), l[fa], sa[fa], sb[fa]);
+        hi_a <= ONE;
+        lo_b <= 24'd0;
+        next_b <= step_of(kind_first(n[5]), l[5], sa[5], sb[5]);
+        hi_b <= ONE;
+      end else begin
+        s0 = step_of(kind_first(n[fa]), l[fa], sa[fa], sb[fa]);
+        s1 = step_of(kind_second(n[fa]), l[fa], sa[fa], sb[fa]);
+        sh = step_of(kind_last(n[fa]), l[fa], sa[fa], sb[fa]);
+        lo_a <= s0;
+        next_a <= s0 + s1;
+        hi_a <= ONE - sh;
+        s0 = step_of(kind_first(n[5]), l[5], sa[5], sb[5]);
+        s1 = step_of(kind_second(n[5]), l[5], sa[5], sb[5]);
+        sh = step_of(kind_last(n[5]), l[5], sa[5], sb[5]);
+        lo_b <= s0;
+        next_b <= s0 + s1;
+        hi_b <= ONE - sh;
+      end
+      third <= 24'd0;
+      third_rem <= 2'd0;
+      third_pending <= shape_in.triangle & (op1_in.r != 6'd0);
+    end else begin
+      fa = shape.iso ? 3'd0 : 3'd4;
+      na = fn[fa];
+      nb = fn[5];
+      if (third_pending & ~div_busy) begin
+        // The divider has finished while the ring stage waits at ring 1 of wedge 0
+        k0 = kind_at(na == 7'd1, slot_a_a, slot_b_a, 7'd0);
+        third <= (k0 == 2'd1) ? div_word[1][23:0] : ((k0 == 2'd2) ? div_word[2][23:0] : div_word[0][23:0]);
+        third_rem <= (k0 == 2'd1) ? div_rem[1] : ((k0 == 2'd2) ? div_rem[2] : div_rem[0]);
+        third_pending <= 1'b0;
+      end
+      if (advance & fetch_valid) begin
+        if ((fetch_op.kind == OP_ROW) & (fetch_op.r == 6'd0)) begin
+          lo_a <= 24'd0;
+          next_a <= step_of(kind_first(na), fl[fa], fsa[fa], fsb[fa]);
+          hi_a <= ONE;
+          lo_b <= 24'd0;
+          next_b <= step_of(kind_first(nb), fl[5], fsa[5], fsb[5]);
+          hi_b <= ONE;
+          third <= 24'd0;
+          third_rem <= 2'd0;
+        end else if (fetch_op.r != ring_op.r) begin
+          // The step below position n - r is short a when r is slot b, and short b when r is slot a
+          k1 = kind_at(na == 7'd1, slot_a_a, slot_b_a, {1'b0, ring_op.r} + 7'd1);
+          kh = kind_at(na == 7'd1, slot_b_a, slot_a_a, {1'b0, ring_op.r});
+          lo_a <= next_a;
+          next_a <= next_a + step_of(k1, fl[fa], fsa[fa], fsb[fa]);
+          hi_a <= hi_a - step_of(kh, fl[fa], fsa[fa], fsb[fa]);
+          k1 = kind_at(nb == 7'd1, slot_a_b, slot_b_b, {1'b0, ring_op.r} + 7'd1);
+          kh = kind_at(nb == 7'd1, slot_b_b, slot_a_b, {1'b0, ring_op.r});
+          lo_b <= next_b;
+          next_b <= next_b + step_of(k1, fl[5], fsa[5], fsb[5]);
+          hi_b <= hi_b - step_of(kh, fl[5], fsa[5], fsb[5]);
+          if (shape.triangle) begin
+            logic [23:0] q;
+            logic [1:0] m;
+            logic [2:0] sum;
+            k0 = kind_at(na == 7'd1, slot_a_a, slot_b_a, {1'b0, ring_op.r});
+            q = (k0 == 2'd1) ? div_word[1][23:0] : ((k0 == 2'd2) ? div_word[2][23:0] : div_word[0][23:0]);
+            m = (k0 == 2'd1) ? div_rem[1] : ((k0 == 2'd2) ? div_rem[2] : div_rem[0]);
+            sum = {1'b0, third_rem} + {1'b0, m};
+            third <= third + q + {23'd0, sum >= 3'd3};
+            third_rem <= (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+          end
+        end
+      end
+    end
+  end
+
+  // Geometry of the ring stage's operation
+  always_comb begin
+    plan_t g;
+    op_t op;
+    logic [2:0] factor;
+    logic [6:0] n;
+    logic [6:0] alpha;
+    logic [6:0] i0;
+    logic wedge0;
+    logic last;
+    logic inner;
+    logic odd;
+    logic [23:0] lo;
+    logic [23:0] nx;
+    logic [25:0] au;
+    logic [25:0] av;
+    logic [1:0] su;
+    logic [1:0] sv;
+    logic [15:0] ru_lo;
+    logic [15:0] ru_hi;
+    logic [15:0] rv_lo;
+    logic [15:0] rv_hi;
+    logic [15:0] rd;
+    logic [15:0] rx;
+    logic [15:0] corner_sum;
+    logic [6:0] alpha_next;
+    logic rows_after;
+    logic [6:0] n_reuse;
+
+    op = ring_op;
+    g = '0;
+    g.kind = op.kind;
+    g.e = op.e;
+    g.r = op.r;
+    g.last_op = ~fetch_valid;
+    g.last_wedge = (op.e == shape.last_wedge);
+    g.quad = shape.quad;
+    g.nu_ge_nv = shape.nu_ge_nv;
+    g.canon_e = canon(shape, op.e);
+    g.canon_z = canon(shape, 2'd0);
+    g.canon_one = canon(shape, 2'd1);
+    g.next_reuse = fetch_valid & (fetch_op.kind == OP_REUSE);
+
+    wedge0 = (op.e == 2'd0);
+    last = g.last_wedge;
+    inner = (op.r != 6'd0);
+    odd = shape.quad & op.e[0];
+
+    ru_lo = round16(lo_a[23:7]);
+    ru_hi = round16(hi_a[23:7]);
+    rv_lo = round16(lo_b[23:7]);
+    rv_hi = round16(hi_b[23:7]);
+    rd = round16(third[23:7]);
+    corner_sum = 16'((hi_a + third - lo_a + HALF_LSB) >> 8);
+    rx = corner_sum;
+
+    // Table of the row
+    factor = ring_factor;
+    n = factor_n(fn, factor);
+    g.factor = factor;
+
+    alpha = inner ? (n - {op.r, 1'b0}) : n;
+    lo = odd ? lo_b : lo_a;
+    nx = odd ? next_b : next_a;
+
+    au = widen(HALF_LSB);
+    av = widen(HALF_LSB);
+    su = 2'b00;
+    sv = 2'b00;
+    i0 = 7'd0;
+    g.t0 = 24'd0;
+
+    case (op.kind)
+      OP_ROW: begin
+        i0 = {1'b0, op.r} + {6'd0, ~wedge0};
+        g.points = wedge0 ? alpha + 7'd1 : (last ? ((alpha != 7'd0) ? alpha - 7'd1 : 7'd0) : alpha);
+        g.tail_corner = last & (alpha != 7'd0);
+        if (~inner) begin
+          g.t0 = wedge0 ? 24'd0 : step_of(kind_first(n), factor_word(fl, factor), factor_word(fsa, factor),
+                                          factor_word(fsb, factor));
+        end else begin
+          g.t0 = wedge0 ? lo : nx;
+        end
+
+        // Mapping, with the rounding half already added
+        if (shape.quad) begin
+          case ({inner, op.e})
+            3'b000: begin su = 2'b01; end
+            3'b001: begin au = widen(ONE + HALF_LSB); sv = 2'b01; end
+            3'b010: begin au = widen(ONE + HALF_LSB); su = 2'b11; av = widen(ONE + HALF_LSB); end
+            3'b011: begin av = widen(ONE + HALF_LSB); sv = 2'b11; end
+            3'b100: begin su = 2'b01; av = widen(lo_b) + widen(HALF_LSB); end
+            3'b101: begin au = widen(hi_a) + widen(HALF_LSB); sv = 2'b01; end
+            3'b110: begin au = widen(hi_a) + widen(lo_a) + widen(HALF_LSB); su = 2'b11;
+                          av = widen(hi_b) + widen(HALF_LSB); end
+            default: begin au = widen(lo_a) + widen(HALF_LSB); av = widen(hi_b) + widen(lo_b) + widen(HALF_LSB);
+                           sv = 2'b11; end
+          endcase
+        end else begin
+          case ({inner, op.e})
+            3'b000: begin su = 2'b01; end
+            3'b001: begin au = widen(ONE + HALF_LSB); su = 2'b11; sv = 2'b01; end
+            3'b010: begin av = widen(ONE + HALF_LSB); sv = 2'b11; end
+            3'b100: begin au = widen(third) - widen(lo_a) + widen(HALF_LSB); su = 2'b01;
+                          av = widen(third) + widen(HALF_LSB); end
+            3'b101: begin au = widen(hi_a) + widen(third) + widen(HALF_LSB); su = 2'b11;
+                          av = widen(third) - widen(lo_a) + widen(HALF_LSB); sv = 2'b01; end
+            default: begin au = widen(third) + widen(HALF_LSB); av = widen(third) + widen(hi_a) + widen(HALF_LSB);
+                           sv = 2'b11; end
+          endcase
+        end
+
+        // Corner coordinates: the row's first point (wedge 0) and its last
+        if (~inner) begin
+          g.first_uv = 32'd0;
+          case (op.e)
+            2'd0: g.last_uv = {16'h0000, 16'h8000};
+            2'd1: g.last_uv = shape.quad ? {16'h8000, 16'h8000} : {16'h8000, 16'h0000};
+            default: g.last_uv = {16'h8000, 16'h0000};
+          endcase
+        end else if (shape.quad) begin
+          g.first_uv = {rv_lo, ru_lo};
+          case (op.e)
+            2'd0: g.last_uv = {rv_lo, ru_hi};
+            2'd1: g.last_uv = {rv_hi, ru_hi};
+            default: g.last_uv = {rv_hi, ru_lo};
+          endcase
+        end else begin
+          g.first_uv = {rd, rd};
+          g.last_uv = wedge0 ? {rd, rx} : {rx, rd};
+        end
+
+        // Corners to check before the row
+        if (~wedge0 & (op.r < shape.rings)) begin
+          logic keep_next;
+          keep_next = ~substitute(shape, op.e, op.r + 6'd1);
+          g.check = {last & keep_next, last, keep_next, 1'b1};
+          g.z1_alias = last & keep_next & (op.r + 6'd1 == shape.rings) & (g.canon_e == g.canon_z);
+          if (g.z1_alias) begin
+            g.check[3] = 1'b0;
+          end
+        end else if (shape.quad & shape.fill & (op.e == shape.fill_wedge) & (op.r == shape.rings)) begin
+          g.check = {1'b0, last, 1'b0, 1'b1};
+        end
+        g.src_e = (op.r == shape.rings) ? FROM_CENTER : (inner ? FROM_NEXT : FROM_START);
+        g.src_z = (op.r == shape.rings) ? FROM_CENTER : (inner ? FROM_NEXT : FROM_START);
+        if (op.r + 6'd1 == shape.rings) begin
+          g.src_e1 = 2'd3;
+          g.src_z1 = 1'b1;
+        end else begin
+          g.src_z1 = 1'b0;
+          if ({1'b0, op.r} + 7'd4 <= {1'b0, shape.rings}) begin
+            g.src_e1 = FROM_CACHE;
+          end else begin
+            g.src_e1 = (op.r + 6'd2 == shape.rings) ? FROM_INNER : FROM_NEAR;
+          end
+        end
+
+        // Where the row's corners are kept: ring 0 in the start register, the two rings
+        // next to the innermost one in registers, the innermost ring in the center entries
+        if (wedge0) begin
+          g.put_first = (op.r == shape.rings) ? 2'd1 : (inner ? 2'd2 : 2'd0);
+          g.canon_first = canon(shape, 2'd0);
+        end
+        if (~last & (g.points != 7'd0)) begin
+          if (op.r == shape.rings) begin
+            g.put_last = PUT_CENTER;
+          end else if (~inner) begin
+            g.put_last = PUT_START;
+          end else if ({1'b0, op.r} + 7'd3 <= {1'b0, shape.rings}) begin
+            g.put_last = PUT_CACHE;
+          end else begin
+            g.put_last = (op.r + 6'd1 == shape.rings) ? PUT_INNER : PUT_NEAR;
+          end
+          g.canon_last = canon(shape, op.e + 2'd1);
+          g.bank_last = op.e + 2'd1;
+        end
+        g.mark_row0 = wedge0 & (op.r == shape.rings);
+        g.mark_row1 = (op.e == 2'd1) & (op.r == shape.rings) & (g.points != 7'd0);
+
+        // Lane rows in later operations, not counting a fresh walk of a reused side
+        alpha_next = n - {op.r + 6'd1, 1'b0};
+        if (~inner) begin
+          alpha_next = fn[odd ? 3'd5 : 3'd4] - 7'd2;
+        end
+        if (op.r < shape.rings) begin
+          if (wedge0) begin
+            rows_after = 1'b1;
+          end else if (substitute(shape, op.e, op.r + 6'd1)) begin
+            rows_after = 1'b0;
+          end else if (last) begin
+            rows_after = (alpha_next >= 7'd2);
+          end else begin
+            rows_after = (alpha_next != 7'd0);
+          end
+        end else begin
+          rows_after = 1'b0;
+        end
+        g.more_after = rows_after | ({1'b0, op.e} + 3'd1 < {1'b0, shape.last_wedge})
+                       | (({1'b0, op.e} + 3'd1 == {1'b0, shape.last_wedge}) & shape.last_rows);
+      end
+
+      OP_REUSE: begin
+        n_reuse = shape.nu_ge_nv ? fn[4] : fn[5];
+        g.alpha = n_reuse - {op.r, 1'b0};
+        g.points = g.alpha + 7'd1;
+        i0 = {1'b0, op.r};
+        if (shape.nu_ge_nv) begin
+          g.t0 = lo_a;
+          su = 2'b01;
+          av = widen(lo_b) + widen(HALF_LSB);
+          g.first_uv = {rv_lo, ru_lo};
+          g.last_uv = {rv_lo, ru_hi};
+          g.canon_first = canon(shape, 2'd0);
+          g.canon_last = canon(shape, 2'd1);
+        end else begin
+          g.t0 = lo_b;
+          au = widen(hi_a) + widen(HALF_LSB);
+          sv = 2'b01;
+          g.first_uv = {rv_lo, ru_hi};
+          g.last_uv = {rv_hi, ru_hi};
+          g.canon_first = canon(shape, 2'd1);
+          g.canon_last = canon(shape, 2'd2);
+        end
+        g.put_first = 2'd1;
+        g.put_last = PUT_CENTER;
+        g.more_after = ({1'b0, op.e} + 3'd1 == {1'b0, shape.last_wedge}) & shape.last_rows;
+      end
+
+      OP_LINE: begin
+        g.points = fn[1] + 7'd1;
+        su = 2'b01;
+        av = widen(lo_a) + widen(HALF_LSB);
+        g.more_after = ({1'b0, op.r} + 7'd1 < shape.lines);
+      end
+
+      default: begin
+      end
+    endcase
+
+    g.map = {au, su, av, sv};
+    g.short_a = (n < 7'd2) | (slot_a(n) < i0) ? NONE : slot_a(n) - i0;
+    g.short_b = (n < 7'd2) | (slot_b(n) < i0) ? NONE : slot_b(n) - i0;
+    g.last_cmd = g.last_op | ((op.kind == OP_REUSE) & (shape.rings == 6'd0) & (op.e != shape.last_wedge));
+    geometry = g;
+  end
+
+  // First operation straight from the descriptor, so that its row reaches the lanes a cycle early
+  always_comb begin
+    plan_t g;
+    logic [5:0][6:0] n;
+    logic [2:0] f;
+    n = pd_n;
+    g = '0;
+    g.kind = shape_in.culled ? OP_CULL : (shape_in.iso ? OP_LINE : OP_ROW);
+    g.first_op = 1'b1;
+    g.row_sent = 1'b1;
+    g.last_op = ~op1_valid_in;
+    g.last_cmd = ~op1_valid_in;
+    g.quad = shape_in.quad;
+    f = shape_in.iso ? 3'd1 : 3'd0;
+    g.factor = f;
+    g.points = shape_in.culled ? 7'd0 : n[f] + 7'd1;
+    g.short_a = slot_a(n[f]);
+    g.short_b = slot_b(n[f]);
+    g.map = {widen(HALF_LSB), 2'b01, widen(HALF_LSB), 2'b00};
+    g.last_uv = {16'h0000, 16'h8000};
+    g.nu_ge_nv = shape_in.nu_ge_nv;
+    g.canon_e = canon(shape_in, 2'd0);
+    g.canon_z = canon(shape_in, 2'd0);
+    g.canon_one = canon(shape_in, 2'd1);
+    g.src_e = FROM_START;
+    g.src_z = FROM_START;
+    if (shape_in.quad | shape_in.triangle) begin
+      g.put_first = (shape_in.rings == 6'd0) ? 2'd1 : 2'd0;
+      g.put_last = (shape_in.rings == 6'd0) ? PUT_CENTER : PUT_START;
+      g.canon_first = canon(shape_in, 2'd0);
+      g.canon_last = canon(shape_in, 2'd1);
+      g.bank_last = 2'd1;
+      g.mark_row0 = (shape_in.rings == 6'd0);
+      g.more_after = 1'b1;
+    end else begin
+      g.more_after = op1_valid_in;
+    end
+    g.next_reuse = op1_valid_in & (op1_in.kind == OP_REUSE);
+    op0_plan = g;
+  end
+
+  // Cache read for the operation that sits in the ring stage next cycle. While the pipeline
+  // holds, the same read repeats, so the data is always from the cycle before it is taken.
+  always_comb begin
+    if (advance) begin
+      read_pick = fetch_info;
+      read_pick_valid = fetch_valid;
+    end else begin
+      read_pick = ring_info;
+      read_pick_valid = ring_valid;
+    end
+  end
+
+  logic [3:0]  fetch_ce;
+  logic [5:0]  fetch_ring;
+
+  always_comb begin
+    fetch_ce = 4'd0;
+    fetch_ring = read_pick.ring;
+    if (read_pick_valid & ~accept) begin
+      if (read_pick.read_e) begin
+        fetch_ce[read_pick.bank] = 1'b1;
+      end
+      if (read_pick.read_z) begin
+        fetch_ce[0] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_bank <= 2'd0;
+    end else begin
+      read_bank <= read_pick.bank;
+    end
+  end
+
+  // Plan stage register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_valid <= 1'b0;
+      plan <= '0;
+      read_e <= '0;
+      read_z <= '0;
+    end else if (accept) begin
+      plan_valid <= 1'b1;
+      plan <= op0_plan;
+    end else if (advance) begin
+      plan_valid <= ring_valid;
+      plan <= geometry;
+      read_e <= rc_rd[64*read_bank +: 48];
+      read_z <= rc_rd[47:0];
+    end else if (taken) begin
+      plan_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Planner
+
+  logic [15:0] pos;
+  logic [16:0] pos_limit;
+  corner_t     edge_next;
+  corner_t     zero_next;
+  logic [15:0] start_pos;
+  corner_t     near_entry;
+  corner_t     inner_entry;
+  corner_t [3:0] center;
+  logic [15:0] row0_start;
+  logic [15:0] row1_start;
+  logic        stitch_phase;
+  logic        cmd_seen;
+  logic [7:0]  patch_tag;
+  logic        patch_lines;
+  logic        patch_parity;
+  logic [1:0]  patch_seq;
+  logic        patch_live;
+
+  // Resends waiting for the vertex merge, and cache writes, one cycle after the plan
+  logic [2:0]  res_count;
+  logic [1:0]  res_done;
+  logic [9:0]  res_base;
+  logic        res_parity;
+  logic [3:0][31:0] res_uv;
+  logic [1:0]  wr_valid;
+  logic [1:0]  wr_bank;
+  logic [5:0]  wr_ring;
+  logic [1:0][47:0] wr_data;
+
+  // Command path
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [7:0]  tag;
+    logic        first;
+    logic        last;
+    logic        lines;
+    list_t       list;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [15:0] floor;
+  } queued_t;
+
+  logic        creg_valid;
+  logic [1:0]  creg_kind;
+  list_t       creg_list;
+  logic [15:0] creg_low_a;
+  logic [15:0] creg_low_b;
+  logic [15:0] creg_high_a;
+  logic [15:0] creg_high_b;
+  logic        creg_first;
+  logic        creg_last;
+  logic [7:0]  creg_tag;
+  logic        creg_lines;
+  logic [15:0] creg_floor;
+  logic [15:0] last_pos;
+  queued_t [CMDS-1:0] list_queue;
+  logic [QB:0]   list_count;
+  logic [QB-1:0] list_read;
+  logic [QB-1:0] list_write;
+  queued_t     list_head;
+  logic        list_pop;
+  command_t    cmd;
+  list_t       prev_list;
+  logic [15:0] prev_low;
+  logic [15:0] prev_high;
+  logic [7:0]  prev_tag;
+  logic        prev_live;
+
+  logic        plan_go;
+  logic        plan_done;
+  logic        d_clear;
+  logic [2:0]  res_left;
+  logic        creg_moves;
+  logic        creg_room;
+
+  corner_t [3:0] cand;
+  logic [3:0]  chk;
+  logic [3:0]  resend;
+  logic [3:0][2:0] res_index;
+  logic [2:0]  n_res;
+  corner_t [3:0] upd;
+  logic [15:0] pos_now;
+  logic [16:0] limit_now;
+  logic [15:0] pos_after;
+  logic [15:0] pos_next;
+  logic [15:0] pos_last;
+  logic [15:0] base_next;
+  logic [15:0] base_last;
+  logic [16:0] base_limit;
+  logic [16:0] limit_next;
+  logic        fresh;
+  logic        fresh_next;
+  logic [6:0]  emit_points;
+  corner_t     first_corner;
+  corner_t     last_corner;
+  list_t       list_b;
+  logic [15:0] low_a;
+  logic [15:0] low_b;
+  logic [15:0] high_a;
+  logic [15:0] high_b;
+  logic [1:0]  cmd_kind;
+  logic        c1_touched;
+  logic [3:0]  center_we;
+  corner_t [3:0] center_wd;
+
+  function automatic corner_t ring0_corner(input logic quad, input logic [1:0] e, input logic [15:0] pos_value);
+    corner_t c;
+    c.pos = pos_value;
+    case (e)
+      2'd1: {c.v, c.u} = {16'h0000, 16'h8000};
+      2'd2: {c.v, c.u} = quad ? {16'h8000, 16'h8000} : {16'h8000, 16'h0000};
+      2'd3: {c.v, c.u} = {16'h8000, 16'h0000};
+      default: {c.v, c.u} = 32'd0;
+    endcase
+    ring0_corner = c;
+  endfunction
+
+  // Stage conditions, all from registers
+  // The last resends of the operation before leave this cycle
+  assign res_left = res_count - {1'b0, res_done};
+  assign d_clear = (res_left <= 3'd2) & ((res_left == 3'd0) | resend_space);
+
+  // A resend must be queued before the lane points that follow it reach the merge. Rows planned
+  // behind resends that cannot all leave this cycle are held at the dealer. A new plan means that
+  // every earlier resend is queued by the end of the cycle, so it releases them.
+  assign resend_hold = (res_left != 3'd0) & (~resend_space | (res_left > 3'd2));
+  assign resend_clear = plan_go | (res_left == 3'd0);
+  assign creg_room = ~creg_valid | (int'(list_count) < CMDS);
+  assign plan_go = plan_valid & d_clear & creg_room & row_space & (patch_space | ~plan.first_op);
+  assign plan_done = plan_go & ((plan.kind != OP_STITCH) | stitch_phase);
+  assign taken = plan_done;
+
+  // Corners of the operation
+  always_comb begin
+    corner_t ecur;
+    corner_t e1;
+    corner_t zcur;
+    corner_t z1;
+    pos_now = plan.first_op ? 16'd0 : pos;
+    limit_now = plan.first_op ? -17'sd113 : pos_limit;
+
+    case (plan.src_e)
+      FROM_CENTER: ecur = center[plan.canon_e];
+      FROM_START: ecur = ring0_corner(plan.quad, plan.e, start_pos);
+      default: ecur = edge_next;
+    endcase
+    case (plan.src_e1)
+      2'd3: e1 = center[plan.canon_e];
+      FROM_NEAR: e1 = near_entry;
+      FROM_INNER: e1 = inner_entry;
+      default: e1 = read_e;
+    endcase
+    case (plan.src_z)
+      FROM_CENTER: zcur = center[plan.canon_z];
+      FROM_START: zcur = '0;
+      default: zcur = zero_next;
+    endcase
+    z1 = plan.src_z1 ? center[plan.canon_z] : read_z;
+
+    if (plan.kind == OP_STITCH) begin
+      cand = {corner_t'('0), center[2], center[1], center[0]};
+      chk = stitch_phase ? 4'b0000 : 4'b0111;
+    end else begin
+      cand = {z1, zcur, e1, ecur};
+      chk = (plan.kind == OP_ROW) ? plan.check : 4'b0000;
+    end
+
+    // A corner more than 112 positions behind the next position is sent again
+    n_res = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      resend[i] = chk[i] & ($signed({1'b0, cand[i].pos}) <= $signed(limit_now));
+      res_index[i] = n_res;
+      n_res = n_res + {2'd0, resend[i]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      upd[i] = cand[i];
+      if (resend[i]) begin
+        upd[i].pos = pos_now + {13'd0, res_index[i]};
+      end
+    end
+    if (plan.z1_alias) begin
+      upd[3] = upd[1];
+    end
+  end
+
+  // Positions
+  always_comb begin
+    logic [15:0] reuse_old;
+    reuse_old = plan.nu_ge_nv ? row0_start : center[plan.canon_one].pos;
+    fresh = (plan.kind == OP_REUSE) & ($signed({1'b0, reuse_old}) <= $signed(limit_now));
+    case (plan.kind)
+      OP_ROW, OP_LINE: emit_points = plan.points;
+      OP_REUSE: emit_points = fresh ? plan.points : 7'd0;
+      default: emit_points = 7'd0;
+    endcase
+    // Sums that do not wait for the resend count, then the count added once
+    base_next = pos_now + {9'd0, emit_points};
+    base_last = base_next - 16'd1;
+    base_limit = {1'b0, base_next} - 17'd113;
+    pos_after = pos_now + {13'd0, n_res};
+    pos_next = base_next + {13'd0, n_res};
+    pos_last = base_last + {13'd0, n_res};
+    limit_next = base_limit + {14'd0, n_res};
+    first_corner = {pos_after, plan.first_uv[15:0], plan.first_uv[31:16]};
+    last_corner = {pos_last, plan.last_uv[15:0], plan.last_uv[31:16]};
+  end
+
+  // Center entry writes: resent innermost corners, then the rows' own corners
+  always_comb begin
+    center_we = 4'd0;
+    center_wd = center;
+    if (plan.kind == OP_STITCH) begin
+      for (int i = 0; i < 3; i++) begin
+        if (resend[i]) begin
+          center_we[i] = 1'b1;
+          center_wd[i] = upd[i];
+        end
+      end
+    end else begin
+      if (resend[0] & (plan.src_e == FROM_CENTER)) begin
+        center_we[plan.canon_e] = 1'b1;
+        center_wd[plan.canon_e] = upd[0];
+      end
+      if (resend[1] & (plan.src_e1 == 2'd3)) begin
+        center_we[plan.canon_e] = 1'b1;
+        center_wd[plan.canon_e] = upd[1];
+      end
+      if (resend[2] & (plan.src_z == FROM_CENTER)) begin
+        center_we[plan.canon_z] = 1'b1;
+        center_wd[plan.canon_z] = upd[2];
+      end
+      if (resend[3] & plan.src_z1) begin
+        center_we[plan.canon_z] = 1'b1;
+        center_wd[plan.canon_z] = upd[3];
+      end
+      if ((plan.put_first == 2'd1) & ((plan.kind != OP_REUSE) | fresh)) begin
+        center_we[plan.canon_first] = 1'b1;
+        center_wd[plan.canon_first] = first_corner;
+      end
+      if ((plan.put_last == PUT_CENTER) & ((plan.kind != OP_REUSE) | fresh)) begin
+        center_we[plan.canon_last] = 1'b1;
+        center_wd[plan.canon_last] = last_corner;
+      end
+    end
+    c1_touched = center_we[plan.canon_one];
+  end
+
+  // Does a fresh walk of a reused side follow this row
+  always_comb begin
+    logic [15:0] reuse_old;
+    logic [16:0] reuse_gap;
+    reuse_old = plan.nu_ge_nv ? row0_start : center[plan.canon_one].pos;
+    reuse_gap = {1'b0, base_next} - {1'b0, reuse_old} - 17'd113;
+    fresh_next = plan.next_reuse & (plan.nu_ge_nv | ~c1_touched)
+                 & ($signed(reuse_gap) >= -$signed({14'd0, n_res}));
+  end
+
+  // List the operation adds: the B side of its strip, or the line
+  always_comb begin
+    list_b = '0;
+    low_a = pos_after;
+    low_b = pos_after;
+    high_a = pos_last;
+    high_b = pos_last;
+    cmd_kind = CMD_LIST;
+    case (plan.kind)
+      OP_ROW: begin
+        list_b.start = pos_after;
+        list_b.run = plan.points;
+        if (plan.e == 2'd0) begin
+          list_b.length = plan.points;
+        end else begin
+          list_b.head_valid = 1'b1;
+          list_b.head = upd[0].pos;
+          low_a = upd[0].pos;
+          low_b = upd[0].pos;
+          if (plan.points == 7'd0) begin
+            high_a = upd[0].pos;
+            high_b = upd[0].pos;
+          end
+          if (plan.last_wedge & plan.tail_corner) begin
+            list_b.tail_valid = 1'b1;
+            list_b.tail = upd[2].pos;
+            low_b = upd[2].pos;
+            if (plan.points == 7'd0) begin
+              high_b = upd[2].pos;
+            end
+          end
+          list_b.length = plan.points + 7'd1 + {6'd0, list_b.tail_valid};
+        end
+        cmd_kind = (plan.r != 6'd0) ? CMD_STRIP : CMD_LIST;
+      end
+      OP_REUSE: begin
+        list_b.length = plan.alpha + 7'd1;
+        list_b.desc = 1'b1;
+        if (fresh) begin
+          list_b.start = pos_now + {9'd0, plan.alpha};
+          list_b.run = plan.alpha + 7'd1;
+          low_a = pos_now;
+          low_b = pos_now;
+        end else if (plan.nu_ge_nv) begin
+          list_b.start = row0_start + {9'd0, plan.alpha};
+          list_b.run = plan.alpha + 7'd1;
+          low_a = row0_start;
+          low_b = row0_start;
+          high_a = list_b.start;
+          high_b = list_b.start;
+        end else begin
+          list_b.start = row1_start + {9'd0, plan.alpha} - 16'd1;
+          list_b.run = plan.alpha;
+          list_b.tail_valid = 1'b1;
+          list_b.tail = center[plan.canon_one].pos;
+          low_a = row1_start;
+          low_b = center[plan.canon_one].pos;
+          high_a = list_b.start;
+          high_b = center[plan.canon_one].pos;
+        end
+        cmd_kind = CMD_STRIP;
+      end
+      OP_STITCH: begin
+        if (~stitch_phase) begin
+          list_b.length = 7'd2;
+          list_b.head_valid = 1'b1;
+          list_b.head = upd[0].pos;
+          list_b.tail_valid = 1'b1;
+          list_b.tail = upd[1].pos;
+          low_a = upd[0].pos;
+          low_b = upd[1].pos;
+          high_a = upd[0].pos;
+          high_b = upd[1].pos;
+          cmd_kind = CMD_LIST;
+        end else begin
+          list_b.length = 7'd1;
+          list_b.head_valid = 1'b1;
+          list_b.head = center[2].pos;
+          low_a = center[2].pos;
+          low_b = center[2].pos;
+          high_a = center[2].pos;
+          high_b = center[2].pos;
+          cmd_kind = CMD_STRIP;
+        end
+      end
+      OP_LINE: begin
+        list_b.length = plan.points;
+        list_b.start = pos_after;
+        list_b.run = plan.points;
+        cmd_kind = CMD_LINE;
+      end
+      default: begin
+        cmd_kind = CMD_EMPTY;
+        low_a = 16'd0;
+        low_b = 16'd0;
+        high_a = 16'd0;
+        high_b = 16'd0;
+      end
+    endcase
+  end
+
+  // Lane row for the dealer. A patch's first row goes straight from the descriptor, so that
+  // its points reach the lanes while the planner takes the operation; the planner then only
+  // keeps the books for it.
+  assign plan_may_row = (plan.kind == OP_ROW) | (plan.kind == OP_LINE) | (plan.kind == OP_REUSE);
+
+  always_comb begin
+    if (accept) begin
+      row_valid = (op0_plan.points != 7'd0);
+      row_points = op0_plan.points;
+      row_short_a = op0_plan.short_a;
+      row_short_b = op0_plan.short_b;
+      row_table = {(plan_go & plan.first_op) ? patch_seq + 2'd2 : patch_seq + 2'd1, op0_plan.factor};
+      row_first = 1'b1;
+      row_last = ~op0_plan.more_after;
+      row_t0 = op0_plan.t0;
+      row_full = pd_l[24*op0_plan.factor +: 24];
+      row_delta_a = pd_l[24*op0_plan.factor +: 24] - pd_sa[24*op0_plan.factor +: 24];
+      row_delta_b = pd_l[24*op0_plan.factor +: 24] - pd_sb[24*op0_plan.factor +: 24];
+      row_map = op0_plan.map;
+      row_wait = (plan_go & (n_res != 3'd0)) | (res_left != 3'd0);
+    end else begin
+      row_valid = plan_done & (emit_points != 7'd0) & ~plan.row_sent;
+      row_points = emit_points;
+      row_short_a = plan.short_a;
+      row_short_b = plan.short_b;
+      row_table = {plan.first_op ? patch_seq + 2'd1 : patch_seq, plan.factor};
+      row_first = plan.first_op;
+      row_last = ~(plan.more_after | fresh_next);
+      // The descriptor still holds this operation's patch: a new one is taken only as the
+      // planner finishes the last operation of the one before
+      row_t0 = plan.t0;
+      row_full = factor_word(fl, plan.factor);
+      row_delta_a = factor_word(fl, plan.factor) - factor_word(fsa, plan.factor);
+      row_delta_b = factor_word(fl, plan.factor) - factor_word(fsb, plan.factor);
+      row_map = plan.map;
+      row_wait = (n_res != 3'd0);
+    end
+  end
+
+  // Patch bounds go out a cycle after the plan, with the resends of the same operation, so that
+  // the merge never sees a position before its resend
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      patch_open <= 1'b0;
+      patch_info <= '0;
+      patch_grow <= 1'b0;
+      patch_close <= 1'b0;
+      patch_length <= 16'd0;
+    end else begin
+      patch_open <= plan_done & plan.first_op;
+      patch_info <= {desc_tag, desc_handle, desc_domain == 2'd2};
+      patch_grow <= plan_go;
+      patch_close <= plan_done & plan.last_op;
+      patch_length <= pos_next;
+    end
+  end
+
+  // Planner state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pos <= 16'd0;
+      pos_limit <= -17'sd113;
+      edge_next <= '0;
+      zero_next <= '0;
+      start_pos <= 16'd0;
+      near_entry <= '0;
+      inner_entry <= '0;
+      center <= '0;
+      row0_start <= 16'd0;
+      row1_start <= 16'd0;
+      stitch_phase <= 1'b0;
+      cmd_seen <= 1'b0;
+      patch_tag <= 8'd0;
+      patch_lines <= 1'b0;
+      patch_parity <= 1'b0;
+      patch_seq <= 2'd0;
+      patch_live <= 1'b0;
+    end else if (plan_go) begin
+      pos <= pos_next;
+      pos_limit <= limit_next;
+      edge_next <= upd[1];
+      zero_next <= upd[3];
+      for (int i = 0; i < 4; i++) begin
+        if (center_we[i]) begin
+          center[i] <= center_wd[i];
+        end
+      end
+      if (plan.kind == OP_ROW) begin
+        case (plan.put_last)
+          PUT_START: start_pos <= last_corner.pos;
+          PUT_NEAR: near_entry <= last_corner;
+          PUT_INNER: inner_entry <= last_corner;
+          default: begin
+          end
+        endcase
+      end
+      if (plan.mark_row0) begin
+        row0_start <= pos_after;
+      end
+      if (plan.mark_row1) begin
+        row1_start <= pos_after;
+      end
+      if (plan.first_op) begin
+        patch_tag <= desc_tag;
+        patch_lines <= (desc_domain == 2'd2);
+        patch_parity <= ~patch_parity;
+        patch_seq <= patch_seq + 2'd1;
+      end
+      stitch_phase <= (plan.kind == OP_STITCH) & ~stitch_phase;
+      if (cmd_kind != CMD_LIST) begin
+        cmd_seen <= 1'b1;
+      end
+      if (plan.first_op & (cmd_kind == CMD_LIST)) begin
+        cmd_seen <= 1'b0;
+      end
+      patch_live <= ~plan_done | ~plan.last_op;
+    end
+  end
+
+  // Resends and cache writes, one cycle after the plan
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_count <= 3'd0;
+      res_done <= 2'd0;
+      res_base <= 10'd0;
+      res_parity <= 1'b0;
+      res_uv <= '0;
+      wr_valid <= 2'd0;
+      wr_bank <= '0;
+      wr_ring <= 6'd0;
+      wr_data <= '0;
+    end else begin
+      if (plan_go) begin
+        res_count <= n_res;
+        res_done <= 2'd0;
+        res_base <= pos_now[9:0];
+        res_parity <= plan.first_op ? ~patch_parity : patch_parity;
+        for (int i = 0; i < 4; i++) begin
+          logic [1:0] k;
+          k = res_index[i][1:0];
+          if (resend[i]) begin
+            res_uv[k] <= {upd[i].v, upd[i].u};
+          end
+        end
+      end else if ((res_count != {1'b0, res_done}) & resend_space) begin
+        res_done <= res_done + 2'd2;
+        if (res_count <= {1'b0, res_done} + 3'd2) begin
+          res_count <= 3'd0;
+          res_done <= 2'd0;
+        end
+      end
+      wr_valid <= 2'd0;
+      if (plan_go & (plan.kind == OP_ROW)) begin
+        wr_valid[0] <= (plan.put_first == 2'd2);
+        wr_valid[1] <= (plan.put_last == PUT_CACHE);
+        wr_bank <= plan.bank_last;
+        wr_ring <= plan.r;
+        wr_data[0] <= first_corner;
+        wr_data[1] <= last_corner;
+      end
+    end
+  end
+
+  // Resend pushes: two a cycle in position order
+  always_comb begin
+    logic [2:0] left;
+    left = res_count - {1'b0, res_done};
+    for (int k = 0; k < 2; k++) begin
+      logic [2:0] idx;
+      idx = {1'b0, res_done} + 3'(k);
+      resend_push[k] = resend_space & (left > 3'(k));
+      resend_data[k] = {res_parity, res_base + {7'd0, idx}, res_uv[idx[1:0]]};
+    end
+  end
+
+  // Reuse cache ports: reads of the ring stage's operation and corner writes of the last plan
+  always_comb begin
+    rc_ce = fetch_ce;
+    rc_we = 4'd0;
+    rc_addr = '0;
+    rc_wd = '0;
+    for (int b = 0; b < 4; b++) begin
+      rc_addr[8*b +: 8] = {2'b00, fetch_ring};
+    end
+    // Bank 0 takes only corner 0 of wedge 0's rows, banks 1 to 3 only the rows' last corners
+    rc_wd[63:0] = {16'd0, wr_data[0]};
+    if (wr_valid[0]) begin
+      rc_ce[0] = 1'b1;
+      rc_we[0] = 1'b1;
+      rc_addr[7:0] = {2'b00, wr_ring};
+    end
+    for (int b = 1; b < 4; b++) begin
+      rc_wd[64*b +: 64] = {16'd0, wr_data[1]};
+      if (wr_valid[1] & (wr_bank == 2'(b))) begin
+        rc_ce[b] = 1'b1;
+        rc_we[b] = 1'b1;
+        rc_addr[8*b +: 8] = {2'b00, wr_ring};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Commands: the planner's lists queue up, and each strip is formed at the queue's end from
+  // the list before it and its own
+
+  assign creg_moves = creg_valid & (int'(list_count) < CMDS);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      creg_valid <= 1'b0;
+      creg_kind <= 2'd0;
+      creg_list <= '0;
+      creg_low_a <= 16'd0;
+      creg_low_b <= 16'd0;
+      creg_high_a <= 16'd0;
+      creg_high_b <= 16'd0;
+      creg_first <= 1'b0;
+      creg_last <= 1'b0;
+      creg_tag <= 8'd0;
+      creg_lines <= 1'b0;
+      creg_floor <= 16'd0;
+      last_pos <= 16'd0;
+    end else begin
+      if (creg_moves) begin
+        creg_valid <= 1'b0;
+      end
+      if (plan_go) begin
+        logic [16:0] bound;
+        // A list names corners checked in this operation or the one before
+        bound = plan.first_op ? 17'h1ff80 : ({1'b0, last_pos} - 17'd112);
+        last_pos <= pos_now;
+        creg_valid <= 1'b1;
+        creg_kind <= cmd_kind;
+        creg_list <= list_b;
+        creg_low_a <= low_a;
+        creg_low_b <= low_b;
+        creg_high_a <= high_a;
+        creg_high_b <= high_b;
+        creg_first <= (cmd_kind != CMD_LIST) & (plan.first_op | ~cmd_seen);
+        creg_last <= plan.last_cmd & (cmd_kind != CMD_LIST);
+        creg_tag <= plan.first_op ? desc_tag : patch_tag;
+        creg_lines <= plan.first_op ? (desc_domain == 2'd2) : patch_lines;
+        creg_floor <= bound[16] ? 16'd0 : bound[15:0];
+      end
+    end
+  end
+
+  // List queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_queue <= '0;
+      list_count <= '0;
+      list_read <= '0;
+      list_write <= '0;
+    end else begin
+      if (creg_moves) begin
+        list_queue[list_write].kind <= creg_kind;
+        list_queue[list_write].tag <= creg_tag;
+        list_queue[list_write].first <= creg_first;
+        list_queue[list_write].last <= creg_last;
+        list_queue[list_write].lines <= creg_lines;
+        list_queue[list_write].list <= creg_list;
+        list_queue[list_write].low <= (creg_low_a < creg_low_b) ? creg_low_a : creg_low_b;
+        list_queue[list_write].high <= (creg_high_a > creg_high_b) ? creg_high_a : creg_high_b;
+        list_queue[list_write].floor <= creg_floor;
+        list_write <= QB'((int'(list_write) + 1) % CMDS);
+      end
+      if (list_pop) begin
+        list_read <= QB'((int'(list_read) + 1) % CMDS);
+      end
+      list_count <= (QB + 1)'(int'(list_count) + int'(creg_moves) - int'(list_pop));
+    end
+  end
+
+  // Strip command register: A is the list popped before
+  assign list_head = list_queue[list_read];
+  assign list_pop = (list_count != '0) & ((list_head.kind == CMD_LIST) | ~cmd.valid | (sc_valid & sc_ready));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd <= '0;
+      prev_list <= '0;
+      prev_low <= 16'd0;
+      prev_high <= 16'd0;
+      prev_tag <= 8'd0;
+      prev_live <= 1'b0;
+    end else begin
+      if (sc_valid & sc_ready) begin
+        cmd.valid <= 1'b0;
+      end
+      if (list_pop) begin
+        if (list_head.kind != CMD_LIST) begin
+          cmd.valid <= 1'b1;
+          cmd.kind <= list_head.kind;
+          cmd.tag <= list_head.tag;
+          cmd.first <= list_head.first;
+          cmd.last <= list_head.last;
+          cmd.lines <= list_head.lines;
+          cmd.a <= (list_head.kind == CMD_STRIP) ? prev_list
+                   : ((list_head.kind == CMD_LINE) ? list_head.list : list_t'('0));
+          cmd.b <= (list_head.kind == CMD_STRIP) ? list_head.list : list_t'('0);
+          cmd.oldest <= ((list_head.kind == CMD_STRIP) & (prev_low < list_head.low)) ? prev_low : list_head.low;
+          cmd.newest <= ((list_head.kind == CMD_STRIP) & (prev_high > list_head.high)) ? prev_high : list_head.high;
+        end
+        prev_list <= list_head.list;
+        prev_low <= list_head.low;
+        prev_high <= list_head.high;
+        prev_tag <= list_head.tag;
+        prev_live <= ~list_head.last;
+      end
+    end
+  end
+
+  assign sc_valid = cmd.valid;
+  assign sc_kind = cmd.kind;
+  assign sc_tag = cmd.tag;
+  assign sc_first = cmd.first;
+  assign sc_last = cmd.last;
+  assign sc_lines = cmd.lines;
+  assign sc_a_length = cmd.a.length;
+  assign sc_a_head_valid = cmd.a.head_valid;
+  assign sc_a_head = cmd.a.head;
+  assign sc_a_start = cmd.a.start;
+  assign sc_a_run = cmd.a.run;
+  assign sc_a_desc = cmd.a.desc;
+  assign sc_a_tail_valid = cmd.a.tail_valid;
+  assign sc_a_tail = cmd.a.tail;
+  assign sc_b_length = cmd.b.length;
+  assign sc_b_head_valid = cmd.b.head_valid;
+  assign sc_b_head = cmd.b.head;
+  assign sc_b_start = cmd.b.start;
+  assign sc_b_run = cmd.b.run;
+  assign sc_b_desc = cmd.b.desc;
+  assign sc_b_tail_valid = cmd.b.tail_valid;
+  assign sc_b_tail = cmd.b.tail;
+  assign sc_oldest = cmd.oldest;
+  assign sc_newest = cmd.newest;
+
+  // Floor of the oldest patch with commands still to issue: its unaccepted command, the list
+  // that the next command takes as A, and the bound kept with the oldest queued list, which
+  // also holds for every later list. The planner's own bound applies when nothing waits. The
+  // minimum is formed over two cycles; a floor from earlier is lower, so it still holds.
+  logic        floor_valid_a;
+  logic [7:0]  floor_tag_a;
+  logic [15:0] floor_low_a;
+  logic [15:0] floor_low_b;
+  logic [15:0] floor_low_c;
+
+  always_ff @(posedge clk) begin
+    logic [7:0] head;
+    logic [15:0] c_plan;
+    logic [15:0] c_creg;
+    logic [15:0] c_list;
+    logic [15:0] c_prev;
+    logic [16:0] plan_bound;
+    if (rst) begin
+      floor_valid_a <= 1'b0;
+      floor_tag_a <= 8'd0;
+      floor_low_a <= 16'd0;
+      floor_low_b <= 16'd0;
+      floor_low_c <= 16'd0;
+      seq_floor_valid <= 1'b0;
+      seq_floor_tag <= 8'd0;
+      seq_floor <= 16'd0;
+    end else begin
+      plan_bound = {1'b0, last_pos} - 17'd112;
+      head = cmd.valid ? cmd.tag : (prev_live ? prev_tag
+             : ((list_count != '0) ? list_head.tag : (creg_valid ? creg_tag : patch_tag)));
+      c_plan = (patch_live & (patch_tag == head)) ? (plan_bound[16] ? 16'd0 : plan_bound[15:0]) : 16'hffff;
+      c_creg = (creg_valid & (creg_tag == head)) ? creg_floor : 16'hffff;
+      c_list = ((list_count != '0) & (list_head.tag == head)) ? list_head.floor : 16'hffff;
+      c_prev = (prev_live & (prev_tag == head)) ? prev_low : 16'hffff;
+      floor_valid_a <= cmd.valid | prev_live | (list_count != '0) | creg_valid | patch_live;
+      floor_tag_a <= head;
+      floor_low_a <= (c_plan < c_creg) ? c_plan : c_creg;
+      floor_low_b <= (c_list < c_prev) ? c_list : c_prev;
+      floor_low_c <= cmd.valid ? cmd.oldest : 16'hffff;
+      seq_floor_valid <= floor_valid_a;
+      seq_floor_tag <= floor_tag_a;
+      if ((floor_low_a < floor_low_b) & (floor_low_a < floor_low_c)) begin
+        seq_floor <= floor_low_a;
+      end else begin
+        seq_floor <= (floor_low_b < floor_low_c) ? floor_low_b : floor_low_c;
+      end
+    end
+  end
+
+  assign idle = ~accept & ~fetch_valid & ~ring_valid & ~plan_valid & (res_count == 3'd0)
+                & ~creg_valid & (list_count == '0) & ~cmd.valid;
+
+endmodule
