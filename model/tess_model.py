@@ -422,12 +422,16 @@ class Patch:
         return full
 
     def reuse_side(self, r):
-        """The first long side of ring r reversed, walked again when its oldest point is too far back."""
+        """The first long side of ring r reversed, walked again when its oldest point is too far back.
+
+        The bound is the corners' one, so that two strips that meet in one group of the
+        connectivity unit never name positions more than 255 apart.
+        """
         start_now = len(self.vertices)
         if self.horizontal or self.nu >= self.nv:
             source = self.row_of(0, r)
             oldest = self.row_start[(0, r)]
-            if start_now - oldest <= WINDOW - 1:
+            if start_now - oldest <= RESEND_DISTANCE:
                 forward = list(range(oldest, oldest + source.alpha + 1))
             else:
                 forward = self.emit_row(source, range(source.alpha + 1), resend=True)
@@ -436,7 +440,7 @@ class Patch:
             return forward[::-1]
         source = self.row_of(1, r)
         oldest = self.corner_position(1, r)
-        if start_now - oldest <= WINDOW - 1:
+        if start_now - oldest <= RESEND_DISTANCE:
             start = self.row_start[(1, r)]
             forward = [oldest] + list(range(start, start + source.alpha))
         else:
