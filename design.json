@@ -83,7 +83,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -91,6 +91,7 @@
       "+test=window",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=edge",
       "+test=apb",
       "+test=core_reset +seed=1",

@@ -60,7 +60,9 @@ module apb_regs (
   );
 
   // Decode the address
-  assign setup = psel & ~penable;
+  // An access starts at its setup phase, or at its access phase when the setup phase fell
+  // in the register file's reset, so that an access right after presetn still completes.
+  assign setup = psel & ~pready & ~snap_pending;
   assign complete = psel & penable & pready;
   assign aligned = paddr[1:0] == 2'b00;
   assign word = paddr[11:2];

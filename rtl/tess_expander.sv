@@ -49,6 +49,7 @@ module tess_expander (
   logic         accept_en;
   logic         rec_valid;
   logic         rec_ready;
+  logic [255:0] stamped_data;
   logic [255:0] rec_data;
   logic         rec_accepted;
   logic         input_idle;
@@ -186,6 +187,10 @@ module tess_expander (
   // Count culled patches on the descriptor channel
   assign cnt_patch_culled = pd_valid & pd_ready & pd_cull;
 
+  // Stamp the clamp in force at acceptance into the record's reserved bits, so that a later
+  // CTRL write leaves records already accepted as they were
+  assign stamped_data = {hs_data[255:203], cfg_max_factor, hs_data[195:0]};
+
   patch_input u_patch_input (
     .clk          (clk),
     .rst          (rst),
@@ -193,7 +198,7 @@ module tess_expander (
     .accept_en    (accept_en),
     .hs_valid     (hs_valid),
     .hs_ready     (hs_ready),
-    .hs_data      (hs_data),
+    .hs_data      (stamped_data),
     .rec_valid    (rec_valid),
     .rec_ready    (rec_ready),
     .rec_data     (rec_data),
@@ -234,7 +239,7 @@ module tess_expander (
     .fr_ready       (fr_ready),
     .fr_data        (fr_data),
     .fr_tag         (fr_tag),
-    .cfg_max_factor (cfg_max_factor),
+    .cfg_max_factor (fr_data[202:196]),
     .pd_valid       (pd_valid),
     .pd_ready       (pd_ready),
     .pd_tag         (pd_tag),
