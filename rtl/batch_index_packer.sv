@@ -37,7 +37,7 @@ module batch_index_packer (
   output logic         row_slot
 );
 
-  // Two row registers: the head holds the oldest waiting row or the partial row
+  // Two row registers: row 0 holds the oldest waiting row or the partial row, row 1 the next
   logic [255:0] rows [2];
   logic [15:0]  rmin [2];
   logic [15:0]  rmax [2];
@@ -48,9 +48,10 @@ module batch_index_packer (
 
   logic         mid;
   logic         started;
-  logic         head;
   logic [1:0]   waits;
   logic [4:0]   fill;
+  logic [16:0]  reach_high;
+  logic [17:0]  reach_low;
 
   logic         accept;
   logic         ringout;
@@ -91,13 +92,6 @@ module batch_index_packer (
   logic [6:0]   a_span;
   logic [5:0]   row_count;
 
-  // True when a - b exceeds 255
-  function automatic logic over(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] d;
-    d = {1'b0, a} - {1'b0, b};
-    return !d[16] && d[15:0] > 16'd255;
-  endfunction
-
   function automatic logic [15:0] min16(input logic [15:0] a, input logic [15:0] b);
     return (a < b) ? a : b;
   endfunction
@@ -110,8 +104,8 @@ module batch_index_packer (
   assign group = ix_count != 6'd0;
   assign group_min = group ? ix_oldest : 16'hffff;
   assign group_max = group ? ix_newest : 16'h0000;
-  assign cur_min = part ? rmin[head] : 16'hffff;
-  assign cur_max = part ? rmax[head] : 16'h0000;
+  assign cur_min = part ? rmin[0] : 16'hffff;
+  assign cur_max = part ? rmax[0] : 16'h0000;
 
   // Take a group only with the ring empty but for the partial row, so it can write through
   assign ix_ready = alloc_ok && waits == 2'd0 && space && !flush;
@@ -120,9 +114,10 @@ module batch_index_packer (
   assign last_accept = accept && ix_last;
 
   // Close the partial row before a group that would stretch it past 255 positions. The span is taken
-  // to the end of the newest vertex's beat, since that whole beat must leave before the row can.
+  // to the end of the newest vertex's beat, since that whole beat must leave before the row can. The
+  // bounds are kept with row 0's range, as the highest newest and lowest oldest that still fit.
   assign close = part && group
-                 && (over(ix_newest | 16'd7, rmin[head]) || over(rmax[head] | 16'd7, ix_oldest));
+                 && ({1'b0, ix_newest | 16'd7} > reach_high || $signed({2'b00, ix_oldest}) < $signed(reach_low));
   assign total = {2'b0, fill} + {1'b0, ix_count};
   assign full = total >= 7'd32;
   assign wt_full = accept && !close && full;
@@ -131,7 +126,7 @@ module batch_index_packer (
 
   assign join_min = min16(cur_min, group_min);
   assign join_max = max16(cur_max, group_max);
-  assign join_first = part ? rfirst[head] : !started;
+  assign join_first = part ? rfirst[0] : !started;
 
   // Rotate both halves of the group onto the row slots
   assign low = ix_data[255:0];
@@ -169,7 +164,7 @@ module batch_index_packer (
       end else if (full) begin
         a_data[8*k +: 8] = (5'(k) < fill) ? low_rot[8*k +: 8] : high_rot[8*k +: 8];
       end else begin
-        a_data[8*k +: 8] = (5'(k) < fill) ? rows[head][8*k +: 8] : low_rot[8*k +: 8];
+        a_data[8*k +: 8] = (5'(k) < fill) ? rows[0][8*k +: 8] : low_rot[8*k +: 8];
       end
       b_data[8*k +: 8] = close ? high[8*k +: 8] : high_rot[8*k +: 8];
     end
@@ -200,7 +195,7 @@ module batch_index_packer (
     end
   end
 
-  // Row to the buffer: written through on a take, else the head row
+  // Row to the buffer: written through on a take, else row 0
   assign ringout = waits != 2'd0 && space;
   assign flushout = flush && waits == 2'd0 && part && space;
   assign row_valid = (accept && (close || full || wt_end)) || ringout || flushout;
@@ -208,7 +203,7 @@ module batch_index_packer (
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      out_data[8*k +: 8] = (6'(k) < out_keep) ? rows[head][8*k +: 8] : low_rot[8*k +: 8];
+      out_data[8*k +: 8] = (6'(k) < out_keep) ? rows[0][8*k +: 8] : low_rot[8*k +: 8];
     end
     if (wt_full || wt_end) begin
       row_count = full ? 6'd32 : total[5:0];
@@ -217,11 +212,11 @@ module batch_index_packer (
       row_first = join_first;
       row_last = ix_last && total <= 7'd32;
     end else begin
-      row_count = rcount[head];
-      row_min = rmin[head];
-      row_max = rmax[head];
-      row_first = rfirst[head];
-      row_last = rlast[head];
+      row_count = rcount[0];
+      row_min = rmin[0];
+      row_max = rmax[0];
+      row_first = rfirst[0];
+      row_last = rlast[0];
     end
   end
 
@@ -241,10 +236,11 @@ module batch_index_packer (
       mid <= 1'b0;
       started <= 1'b0;
       seq <= 2'd0;
-      head <= 1'b0;
       waits <= 2'd0;
       fill <= 5'd0;
       ring_slot <= 1'b0;
+      reach_high <= 17'd0;
+      reach_low <= 18'd0;
       for (int i = 0; i < 2; i++) begin
         rows[i] <= '0;
         rmin[i] <= 16'd0;
@@ -256,20 +252,22 @@ module batch_index_packer (
       end
     end else if (accept) begin
       ring_slot <= seq[0];
-      rows[head] <= a_data;
-      rows[!head] <= b_data;
-      rvalid[head] <= a_exists;
-      rcount[head] <= a_count;
-      rmin[head] <= a_min;
-      rmax[head] <= a_max;
-      rfirst[head] <= a_first;
-      rlast[head] <= a_last;
-      rvalid[!head] <= b_exists;
-      rcount[!head] <= b_count;
-      rmin[!head] <= group_min;
-      rmax[!head] <= group_max;
-      rfirst[!head] <= 1'b0;
-      rlast[!head] <= ix_last;
+      rows[0] <= a_data;
+      rows[1] <= b_data;
+      rvalid[0] <= a_exists;
+      rcount[0] <= a_count;
+      rmin[0] <= a_min;
+      rmax[0] <= a_max;
+      rfirst[0] <= a_first;
+      rlast[0] <= a_last;
+      rvalid[1] <= b_exists;
+      rcount[1] <= b_count;
+      rmin[1] <= group_min;
+      rmax[1] <= group_max;
+      rfirst[1] <= 1'b0;
+      rlast[1] <= ix_last;
+      reach_high <= {1'b0, a_min} + 17'd255;
+      reach_low <= {2'b00, a_max | 16'd7} - 18'd255;
       waits <= {1'b0, a_exists && a_done} + {1'b0, b_exists && ix_last};
       if (a_exists && !a_done) begin
         fill <= a_count[4:0];
@@ -287,11 +285,19 @@ module batch_index_packer (
         started <= started || group;
       end
     end else if (ringout) begin
-      rvalid[head] <= 1'b0;
-      head <= !head;
+      rows[0] <= rows[1];
+      rvalid[0] <= rvalid[1];
+      rcount[0] <= rcount[1];
+      rmin[0] <= rmin[1];
+      rmax[0] <= rmax[1];
+      rfirst[0] <= rfirst[1];
+      rlast[0] <= rlast[1];
+      reach_high <= {1'b0, rmin[1]} + 17'd255;
+      reach_low <= {2'b00, rmax[1] | 16'd7} - 18'd255;
+      rvalid[1] <= 1'b0;
       waits <= waits - 2'd1;
     end else if (flushout) begin
-      rvalid[head] <= 1'b0;
+      rvalid[0] <= 1'b0;
       fill <= 5'd0;
     end
   end
