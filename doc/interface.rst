@@ -249,7 +249,8 @@ are consecutive pairs, so that a primitive may span two beats. The index stream 
 32 indices a row across batch and strip boundaries. A row is short only at the patch's end and when
 the block closes it early, which happens in two cases. The first is when the vertex stream of the
 patch is held by the window rule below and no full row of the patch is waiting. The second is before
-a primitive that would make the row name positions more than 255 apart. In a steady stream of quad,
+a primitive that would make the row reach more than 255 positions from the oldest vertex that it
+names to the end of the vertex beat that holds its newest. In a steady stream of quad,
 integer, factor-16 patches with ``ds_ready`` high every row is full.
 
 Dispatch keeps the last 256 vertices of each of two patches. The block holds the vertex stream so that

@@ -60,7 +60,9 @@ L and two short steps, in a fixed point in which 1.0 is ONE = 2\ :sup:`23`.
 2. The range depends on the partitioning mode. It is 1 to 64 for integer and power-of-two
    partitioning, 1 to 63 for fractional odd and 2 to 64 for fractional even. The top of the range is
    lowered to ``CTRL.max_factor`` (but not below the bottom), and for power-of-two partitioning to the
-   largest power of two within it. The isoline density is always partitioned as integer.
+   largest power of two within it. The isoline density is always partitioned as integer. The value of
+   ``CTRL.max_factor`` is the one in force when the record was accepted, which the patch input writes
+   into the record's reserved bits [202:196], so that a later write leaves waiting records alone.
 3. The factor is rounded to eight fractional bits, f\ :sub:`fx` = round(f x 256), with ties away from
    zero, and then clamped to the range. Positive infinity and values above 127 clamp to the top.
 4. The segment count is c = ceil(f\ :sub:`fx` / 256) for integer partitioning, the next power of two
@@ -139,7 +141,8 @@ a\ :sub:`alpha`) and ring r+1 (row B, beta segments) has alpha + beta triangles.
 triangle (a\ :sub:`i`, a\ :sub:`i+1`, b\ :sub:`j`), or a B-step, triangle (a\ :sub:`i`,
 b\ :sub:`j+1`, b\ :sub:`j`), where i and j count the steps of each kind taken before. With
 x = alpha - beta, the first floor(\|x\|/2) steps and every step after 2 min(alpha, beta) more are steps
-of the longer row, and in between the steps alternate starting with the shorter row. Regular rings
+of the longer row, and in between the steps alternate, starting with a B-step when alpha is at least
+beta and with an A-step otherwise. Regular rings
 (alpha = beta + 2) thus get a corner triangle at each end and a zigzag in between, and rings of very
 different counts get a fan at each end. Every triangle is counter-clockwise.
 
@@ -228,8 +231,11 @@ The walk core reports a floor for primitives that it has not yet handed over, an
 the lowest position of its own unsent rows in a monotone queue per patch. Because a vertex may wait
 for the index stream while the index row being filled waits for primitives that need that vertex, a
 partial row is sent at once when the patch's vertex stream is held and no full row of the patch is
-waiting. A row is also closed before a primitive that would make it name positions more than 255
-apart, so that every row can leave once its newest vertex has. The first vertex of patch N+2 waits
+waiting. A row is also closed before a group of primitives that would make it reach more than 255
+positions from its oldest named vertex to the end of the beat that holds its newest, so that every row
+can leave once that beat has. The connectivity unit joins the end of one strip and the start of the
+next in one group only while the two fit that bound, so that a row can always be closed between two
+groups. The first vertex of patch N+2 waits
 until the last index row of patch N has left, since dispatch keeps windows for two patches.
 
 Memories
@@ -258,8 +264,10 @@ registers it then.
        of each strip before its A row, at most two new ones a strip, one access per bank a cycle.
    * - ``u_index0``, ``u_index1``
      - 64 x 256
-     - The index double buffer, 128 rows of 32 indices. One row is written and one read each cycle,
-       the two on different macros.
+     - The index double buffer, rows of 32 indices. Each row is written to the macro that is not being
+       read in that cycle, so that one row goes in and one comes out every cycle. A FIFO of eight row
+       descriptors in flip-flops (the row's place, its highest position and the patch's floor) bounds
+       the rows in use to eight, which covers the port's latency.
 
 Latency to the first batch
 --------------------------

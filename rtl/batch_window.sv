@@ -132,7 +132,9 @@ module batch_window (
   assign window_next = v_next_empty || v_next_last <= 16'd255
                        || (!block[v_next_slot]
                            && {1'b0, v_next_last} <= {1'b0, floor[v_next_slot]} + 17'd255);
-  assign beat_go = !port_busy && window_ok && !hold[v_slot];
+  // Beats of the first 256 positions need no window, so a new patch's first beats leave
+  // before its slot's registered flags have caught up
+  assign beat_go = !port_busy && ((window_ok && !hold[v_slot]) || (v_take_index[12:5] == 8'd0));
 
   // Close the partial row when the window holds its own patch's vertices
   assign held = v_waiting && busy[v_slot] && !hold[v_slot] && !window_ok

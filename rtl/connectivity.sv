@@ -27,7 +27,6 @@ module connectivity (
   input  logic [15:0]  sc_b_tail,
   input  logic [15:0]  sc_oldest,
   input  logic [15:0]  sc_newest,
-  input  logic         sc_join,
   input  logic         seq_floor_valid,
   input  logic [7:0]   seq_floor_tag,
   input  logic [15:0]  seq_floor,
@@ -105,7 +104,6 @@ module connectivity (
     logic [7:0]  minor_inner;
     logic [15:0] oldest;
     logic [15:0] newest;
-    logic        joinable;
   } command_t;
 
   // Base of a run, so that element k lies at base + k in the complemented form
@@ -220,7 +218,6 @@ module connectivity (
                                            in_minor.start;
     incoming.oldest = sc_oldest;
     incoming.newest = sc_newest;
-    incoming.joinable = sc_join;
   end
 
   // Only the low byte of a position names an index
@@ -265,12 +262,23 @@ module connectivity (
   logic       group_first;
   logic       group_last;
 
+  // Join two commands in one group only while together they fit the batcher's window, measured
+  // to the end of the newest vertex's beat, so that a row can be closed between any two groups
+  logic [16:0] cross_next;
+  logic [16:0] cross_head;
+  logic        span_ok;
+
+  assign cross_next = {1'b0, next.newest | 16'd7} - {1'b0, head.oldest};
+  assign cross_head = {1'b0, head.newest | 16'd7} - {1'b0, next.oldest};
+  assign span_ok = (cross_next[16] || (cross_next[15:8] == 8'd0)) &&
+                   (cross_head[16] || (cross_head[15:8] == 8'd0));
+
   assign zero_group = head.empty || (head.total == 8'd0);
   assign head_ends = remaining <= 8'd16;
   assign head_slots = head_ends ? remaining[4:0] : 5'd16;
   assign space = 5'd16 - head_slots;
   assign merge = filled[1] && !zero_group && head_ends && (remaining != 8'd16) && !head.last &&
-                 !next.empty && (next.total != 8'd0) && next.joinable;
+                 !next.empty && (next.total != 8'd0) && span_ok;
   assign reach = {1'b0, remaining} + {1'b0, next.total};
   assign next_ends = reach <= 9'd16;
   assign next_slots = !merge ? 5'd0 : next_ends ? next.total[4:0] : space;

@@ -1,6 +1,6 @@
 // Row planner
 module row_planner #(
-  parameter int CMDS = 4,
+  parameter int CMDS = 8,
   localparam int QB = $clog2(CMDS)
 ) (
   input  logic         clk,
@@ -1183,7 +1183,7 @@ module row_planner #(
   // every earlier resend is queued by the end of the cycle, so it releases them.
   assign resend_hold = (res_left != 3'd0) & (~resend_space | (res_left > 3'd2));
   assign resend_clear = plan_go | (res_left == 3'd0);
-  assign creg_room = ~creg_valid | (int'(list_count) < CMDS);
+  assign creg_room = ~creg_valid | creg_moves;
   assign plan_go = plan_valid & d_clear & creg_room & row_space & (patch_space | ~plan.first_op);
   assign plan_done = plan_go & ((plan.kind != OP_STITCH) | stitch_phase);
   assign taken = plan_done;
@@ -1619,7 +1619,10 @@ module row_planner #(
   // Commands: the planner's lists queue up, and each strip is formed at the queue's end from
   // the list before it and its own
 
-  assign creg_moves = creg_valid & (int'(list_count) < CMDS);
+  // Move the command register into a full list queue when the strip register is free or taken this
+  // cycle, since the queue's head leaves then. The planner then loses no cycle at each strip while
+  // the index path keeps the queue full.
+  assign creg_moves = creg_valid & ((int'(list_count) < CMDS) | ~cmd.valid | sc_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -289,7 +289,6 @@ module walk_core (
     .sc_b_tail       (sc_b_tail),
     .sc_oldest       (sc_oldest),
     .sc_newest       (sc_newest),
-    .sc_join         (~sc_first),
     .seq_floor_valid (seq_floor_valid),
     .seq_floor_tag   (seq_floor_tag),
     .seq_floor       (seq_floor),
