@@ -249,6 +249,9 @@ def small():
     tiny = [Case([rng.uniform(0.5, 2.5) for _ in range(4)], [rng.uniform(0.5, 2.5) for _ in range(2)],
                  rng.choice((TRIANGLE, QUAD, ISOLINE)), rng.choice(MODES)) for _ in range(200)]
     cases.add('factors up to 2.5', 64, tiny)
+    late = [Case([1.0, 1.0, 1.0, 1.0], [1.0, 1.0], TRIANGLE, rng.choice(MODES), rng.getrandbits(28))
+            for _ in range(120)]
+    cases.add('factor 1, records 920 to 1039, whose handles differ in bit 10 across 1024', 64, late)
     return cases
 
 
