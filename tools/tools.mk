@@ -11,5 +11,17 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # The router takes OpenROAD's command line and Tcl
 LAYOUT = laypnr -no_init -threads $(THREADS) -exit
 
+# Hooks that hold the router's own commands; the layout's ECO and final stages source them
+export ROUTED_REPAIR_TCL = tools/hooks/routed_repair.tcl
+export ROUTE_MEND_TCL = tools/hooks/route_mend.tcl
+
 SIMULATE = poppy sim
 PROVE = eqcheck --config
+
+# The simulator runs in four states; a bench's top module follows these words
+SIM_THREADS ?= 4
+SIMULATE_RTL = $(SIMULATE) --timescale 1ns/1ps --threads $(SIM_THREADS) --top
+# Netlists run with the cells' delay paths and timing checks off
+SIMULATE_NETLIST = $(SIMULATE) --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --top
+SIM_INCLUDE = +incdir+
+SIM_FILE_LIST = -f
