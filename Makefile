@@ -12,6 +12,7 @@ SIGNOFF_CONFIG ?= signoff/tess_expander.toml
 # Each job runs on its own four cores
 CPUS ?= 0-3
 PIN = taskset -c $(CPUS)
+export THREADS
 
 export FLOW_HOME BUILD_DIR RTL_FILES
 export SDC_FILE = $(LAYOUT_SDC)
@@ -25,6 +26,7 @@ CHECK_LOG = python3 scripts/check_log.py tools/log_faults.txt
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan scan power pins place report congestion ci-flow check-floorplan check-floorplan-bad signoff-early versions clean-flow
+.PHONY: scan-stitch cts grt route eco final gds layout ir picture report-final signoff signoff-partial
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -53,6 +55,26 @@ $(eval $(call stage,scan_swap,$(BUILD_DIR)/floorplan.odb))
 $(eval $(call stage,power,$(BUILD_DIR)/scan_swap.odb))
 $(eval $(call stage,pins,$(BUILD_DIR)/power.odb))
 $(eval $(call stage,place,$(BUILD_DIR)/pins.odb))
+$(eval $(call stage,scan_stitch,$(BUILD_DIR)/place.odb))
+$(eval $(call stage,cts,$(BUILD_DIR)/scan_stitch.odb))
+$(eval $(call stage,grt,$(BUILD_DIR)/cts.odb))
+$(eval $(call stage,route,$(BUILD_DIR)/grt.odb))
+$(eval $(call stage,eco,$(BUILD_DIR)/route.odb))
+$(eval $(call stage,final,$(BUILD_DIR)/eco.odb))
+
+# Stages behind the clock tree repair and time at both corners
+ROUTED_STAGES = cts grt route eco final
+$(foreach stage,$(ROUTED_STAGES),$(eval $(BUILD_DIR)/$(stage).odb: export CORNERS = slow fast))
+$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/scan_stitch.odb
+$(BUILD_DIR)/eco.odb: $(ROUTED_REPAIR_TCL)
+$(BUILD_DIR)/final.odb: $(ROUTE_MEND_TCL)
+
+scan-stitch: $(BUILD_DIR)/scan_stitch.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/timing_%.txt: $(BUILD_DIR)/place.odb flow/report.tcl
 	MODE=$* $(PIN) $(LAYOUT) flow/report.tcl > $(BUILD_DIR)/report_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/report_$*.log; exit 1)
@@ -65,6 +87,60 @@ $(BUILD_DIR)/congestion.log: $(BUILD_DIR)/place.odb flow/congestion.tcl
 	$(CHECK_LOG) $@
 
 congestion: $(BUILD_DIR)/congestion.log
+
+# Stream the final layout with the cells' own layouts
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/gds_merge.py
+	@echo "layout: GDS"
+	$(PIN) $(PYTHON_EXE) scripts/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --cells ,$(GDS_CELLS)) --allow-empty fakeram $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
+	@tail -2 $(BUILD_DIR)/gds.log
+
+gds: $(BUILD_DIR)/final.gds
+layout: gds
+
+# Static drop at the bumps, at the typical corner
+$(BUILD_DIR)/ir.log: $(BUILD_DIR)/final.odb flow/ir.tcl
+	STAGE=final CORNERS=typical $(PIN) $(LAYOUT) flow/ir.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
+	mv $@.tmp $@
+	@grep -E 'Net  |Total power|Worstcase IR drop|Percentage drop' $@
+
+ir: $(BUILD_DIR)/ir.log
+
+# Picture of the final layout for the README
+doc/layout.png: $(BUILD_DIR)/final.gds scripts/layout_picture.py
+	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/final.gds $@
+
+picture: doc/layout.png
+
+# Final timing by mode, at both corners on extracted wires
+$(BUILD_DIR)/final_timing_%.txt: $(BUILD_DIR)/final.odb flow/report.tcl
+	STAGE=final CORNERS="slow fast" MODE=$* $(PIN) $(LAYOUT) flow/report.tcl > $(BUILD_DIR)/final_report_$*.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/final_report_$*.log; exit 1)
+	@head -3 $@
+
+report-final: $(foreach mode,$(MODES),$(BUILD_DIR)/final_timing_$(mode).txt)
+
+# Sign-off of the slack and limits alone, between layouts
+signoff-partial: $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_partial
+
+# Everything from synthesis to GDS, then the project's own checks and the whole sign-off
+# Both run to the end, so that one failure does not hide the other's.
+signoff: $(BUILD_DIR)/final.gds report-final ir
+	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) \
+	  || { echo "signoff: the [power] sources in $(SIGNOFF_CONFIG) differ from $(BUILD_DIR)/power_sources.toml"; exit 1; }; \
+	  done < $(BUILD_DIR)/power_sources.toml
+	@status=0; \
+	$(MAKE) dft || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 # Placed design against the floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/place.odb
@@ -89,3 +165,187 @@ versions:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Equivalence of the placed netlist with the RTL
+include tools/equiv.mk
+
+# Reference model and its tests
+.PHONY: model ci ci-signoff
+
+model:
+	cd model && python3 test_model.py
+
+# Lock, design description and bench in sign-off, as CI runs them
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff_ci
+
+# Everything that CI runs, in the order that fails soonest
+ci: model ci-signoff ci-flow equiv signoff-early
+	@echo "ci: passed"
+
+# Production test and the implementation figures that sign-off does not measure
+DFT_DIR ?= build/dft
+DFT_STAGE ?= final
+DFT_CPUS ?= 8-11
+DFT_PIN = taskset -c $(DFT_CPUS)
+DFT_RUN = $(DFT_DIR)/$(DFT_STAGE)
+DFT_NETLIST = $(DFT_RUN)/tess_expander.v
+SCAN_CHAINS = $(BUILD_DIR)/scan_chains.txt
+MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
+CLOCK_MODES = func shift
+CLOCK_REPORTS = $(foreach mode,$(CLOCK_MODES),$(DFT_RUN)/clock_$(mode).txt)
+# Flip one bit of one word of one bank for the faulty memory test
+FAULT_MACRO = u_reuse2
+FAULT_MODEL = fakeram_256x64
+FAULT_WORD = 5
+FAULT_BIT = 3
+NETLIST_BENCH = $(DFT_NETLIST) $(DFT_RUN)/cells.v $(SIM_FILE_LIST) $(DFT_RUN)/cells.v.f
+EXPECT_FAIL = python3 scripts/expect_fail.py
+
+.PHONY: dft scan-chains scan-shift scan-shift-bad bist-tap bist-tap-fault bist-tap-bad reset-x reset-x-bad
+.PHONY: clock-report check-implementation check-implementation-bad dft-layout
+
+# Write the stage's netlist and the models of its cells and macros
+# These targets take the layout as it stands and never start its stages, so the
+# netlist is written again on every call and replaced only when it changed.
+$(DFT_NETLIST): dft-layout flow/stage_netlist.tcl
+	@mkdir -p $(DFT_RUN)
+	STAGE=$(DFT_STAGE) STAGE_NETLIST=$@.new $(DFT_PIN) $(LAYOUT) flow/stage_netlist.tcl > $(DFT_RUN)/netlist.log 2>&1 \
+	  || (tail -20 $(DFT_RUN)/netlist.log; exit 1)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "netlist: $(DFT_STAGE) changed"; fi
+
+dft-layout:
+	@test -f $(BUILD_DIR)/$(DFT_STAGE).odb || (echo "dft: no database $(BUILD_DIR)/$(DFT_STAGE).odb"; exit 1)
+	@test -f $(SCAN_CHAINS) || (echo "dft: no chain list $(SCAN_CHAINS)"; exit 1)
+
+$(DFT_RUN)/cells.v: $(DFT_NETLIST) scripts/cell_models.py
+	python3 scripts/cell_models.py $(DFT_NETLIST) -o $@
+
+$(DFT_DIR)/macros.sv: $(MACRO_MODELS) scripts/macro_models.py
+	@mkdir -p $(DFT_DIR)
+	python3 scripts/macro_models.py $(MACRO_MODELS) -o $@
+
+$(DFT_DIR)/macros_fault.sv: $(MACRO_MODELS) scripts/macro_models.py
+	@mkdir -p $(DFT_DIR)
+	python3 scripts/macro_models.py $(MACRO_MODELS) -o $@ --fault $(FAULT_MACRO) $(FAULT_WORD) $(FAULT_BIT) --fault-model $(FAULT_MODEL)
+
+# Trace the chains against the layout's list
+$(DFT_RUN)/scan_chains.svh: $(DFT_NETLIST) scripts/scan_chains.py scripts/netlist.py dft-layout
+	$(DFT_PIN) python3 scripts/scan_chains.py $(DFT_NETLIST) --list $(SCAN_CHAINS) -o $@ > $(DFT_RUN)/scan_chains.log 2>&1 \
+	  || (grep -v '^pass' $(DFT_RUN)/scan_chains.log | head -40; exit 1)
+	@grep -E '^chain|lengths|enables' $(DFT_RUN)/scan_chains.log
+
+scan-chains: $(DFT_RUN)/scan_chains.svh
+
+# Shift through every chain
+scan-shift: $(DFT_RUN)/scan_chains.svh $(DFT_RUN)/cells.v $(DFT_DIR)/macros.sv tb/scan_shift_tb.sv
+	$(DFT_PIN) $(SIMULATE_NETLIST) scan_shift_tb $(SIM_INCLUDE)$(DFT_RUN) tb/scan_shift_tb.sv $(NETLIST_BENCH) \
+	  $(DFT_DIR)/macros.sv > $(DFT_RUN)/scan_shift.log 2>&1 || (tail -30 $(DFT_RUN)/scan_shift.log; exit 1)
+	@grep -E '^(pass|FAIL) chain|^SCAN SHIFT' $(DFT_RUN)/scan_shift.log
+	@tail -1 $(DFT_RUN)/scan_shift.log | grep -q 'SCAN SHIFT PASS'
+
+# Cut a flop out of chain 5, which the trace and the shift must reject, and
+# the lockup latch between the clocks out of chain 0, which the trace must reject
+scan-shift-bad: $(DFT_RUN)/scan_chains.svh $(DFT_RUN)/cells.v $(DFT_DIR)/macros.sv scripts/scan_break.py
+	@mkdir -p $(DFT_RUN)/bad
+	$(DFT_PIN) python3 scripts/scan_break.py $(DFT_NETLIST) $(DFT_RUN)/bad/lockup.v --chain 0 --lockup
+	$(EXPECT_FAIL) 'clock changes without a lockup latch' -- \
+	  $(DFT_PIN) python3 scripts/scan_chains.py $(DFT_RUN)/bad/lockup.v --list $(SCAN_CHAINS)
+	$(DFT_PIN) python3 scripts/scan_break.py $(DFT_NETLIST) $(DFT_RUN)/bad/tess_expander.v --chain 5 --position 100
+	$(EXPECT_FAIL) 'FAIL 1 scan flops on no chain' 'FAIL chain 5 as listed' -- \
+	  $(DFT_PIN) python3 scripts/scan_chains.py $(DFT_RUN)/bad/tess_expander.v --list $(SCAN_CHAINS)
+	$(EXPECT_FAIL) 'FAIL chain 5:' 'SCAN SHIFT FAIL' -- \
+	  $(DFT_PIN) $(SIMULATE_NETLIST) scan_shift_tb $(SIM_INCLUDE)$(DFT_RUN) tb/scan_shift_tb.sv $(DFT_RUN)/bad/tess_expander.v \
+	  $(DFT_RUN)/cells.v $(SIM_FILE_LIST) $(DFT_RUN)/cells.v.f $(DFT_DIR)/macros.sv
+
+# Run the memory test through the TAP, clean and with a faulty bank
+BIST_BENCH = tb/bist_tap_tb.sv tb/tb_tap_master.sv $(NETLIST_BENCH)
+
+bist-tap: $(DFT_RUN)/cells.v $(DFT_DIR)/macros.sv tb/bist_tap_tb.sv
+	$(DFT_PIN) $(SIMULATE_NETLIST) bist_tap_tb $(BIST_BENCH) $(DFT_DIR)/macros.sv > $(DFT_RUN)/bist_tap.log 2>&1 \
+	  || (tail -30 $(DFT_RUN)/bist_tap.log; exit 1)
+	@grep -E 'bist_tap_tb|FAIL|BIST TAP' $(DFT_RUN)/bist_tap.log
+	@tail -1 $(DFT_RUN)/bist_tap.log | grep -q 'BIST TAP PASS'
+
+bist-tap-fault: $(DFT_RUN)/cells.v $(DFT_DIR)/macros_fault.sv tb/bist_tap_tb.sv
+	$(DFT_PIN) $(SIMULATE_NETLIST) bist_tap_tb $(BIST_BENCH) $(DFT_DIR)/macros_fault.sv +fault=$(FAULT_MACRO) \
+	  > $(DFT_RUN)/bist_tap_fault.log 2>&1 || (tail -30 $(DFT_RUN)/bist_tap_fault.log; exit 1)
+	@grep -E 'bist_tap_tb|macro fault|FAIL|BIST TAP' $(DFT_RUN)/bist_tap_fault.log
+	@tail -1 $(DFT_RUN)/bist_tap_fault.log | grep -q 'BIST TAP PASS'
+
+# Expect a clean result from the faulty bank, which must fail
+bist-tap-bad: $(DFT_RUN)/cells.v $(DFT_DIR)/macros_fault.sv tb/bist_tap_tb.sv
+	$(EXPECT_FAIL) 'FAIL status 0001000001, expected 0000000001' 'BIST TAP FAIL' -- \
+	  $(DFT_PIN) $(SIMULATE_NETLIST) bist_tap_tb $(BIST_BENCH) $(DFT_DIR)/macros_fault.sv
+
+# Check the RTL's control outputs after reset, with TCK stopped
+RESET_X_BENCH = $(MACRO_MODELS) $(DFT_DIR)/rtl_cells.v $(SIM_FILE_LIST) $(DFT_DIR)/rtl_cells.v.f tb/reset_x_tb.sv
+
+$(DFT_DIR)/rtl_cells.v: $(RTL_FILES) scripts/cell_models.py
+	@mkdir -p $(DFT_DIR)
+	python3 scripts/cell_models.py $(RTL_FILES) -o $@
+
+reset-x: $(DFT_DIR)/rtl_cells.v tb/reset_x_tb.sv
+	$(DFT_PIN) $(SIMULATE_RTL) reset_x_tb $(RTL_FILES) $(RESET_X_BENCH) > $(DFT_DIR)/reset_x.log 2>&1 \
+	  || (tail -30 $(DFT_DIR)/reset_x.log; exit 1)
+	@grep -E 'reset_x_tb|pass|FAIL|RESET X' $(DFT_DIR)/reset_x.log
+	@tail -1 $(DFT_DIR)/reset_x.log | grep -q 'RESET X PASS'
+
+# Take the asynchronous clear off tdo, which must then stay unknown
+reset-x-bad: $(DFT_DIR)/rtl_cells.v tb/reset_x_tb.sv
+	@mkdir -p $(DFT_DIR)/bad_rtl
+	sed '/negedge tck or negedge trst_n/,/end else/ s/tdo <= 1.b0;/tdo <= tdo;/' rtl/jtag_tap.sv > $(DFT_DIR)/bad_rtl/jtag_tap.sv
+	@! cmp -s rtl/jtag_tap.sv $(DFT_DIR)/bad_rtl/jtag_tap.sv
+	$(EXPECT_FAIL) 'FAIL tdo unknown' 'RESET X FAIL' -- \
+	  $(DFT_PIN) $(SIMULATE_RTL) reset_x_tb $(filter-out rtl/jtag_tap.sv,$(RTL_FILES)) $(DFT_DIR)/bad_rtl/jtag_tap.sv $(RESET_X_BENCH)
+
+# Report the clock trees by mode
+$(DFT_RUN)/clock_%.txt: dft-layout flow/clock_report.tcl
+	@mkdir -p $(DFT_RUN)
+	MODE=$* CLOCK_STAGE=$(DFT_STAGE) CLOCK_REPORT=$@ $(DFT_PIN) $(LAYOUT) flow/clock_report.tcl > $(DFT_RUN)/clock_$*.log 2>&1 \
+	  || (tail -20 $(DFT_RUN)/clock_$*.log; exit 1)
+
+clock-report: $(CLOCK_REPORTS)
+
+# Measure utilization, Vt mix, chains and clocks, then check pins and macros
+check-implementation: $(CLOCK_REPORTS)
+	$(DFT_PIN) python3 scripts/check_implementation.py $(BUILD_DIR)/$(DFT_STAGE).def --chains $(SCAN_CHAINS) --clocks $(CLOCK_REPORTS)
+	$(DFT_PIN) python3 scripts/check_floorplan.py $(BUILD_DIR)/$(DFT_STAGE).def
+
+# Reject a database that misses each target
+check-implementation-bad:
+	$(EXPECT_FAIL) 'FAIL utilization' 'FAIL SLVT' 'FAIL chain lengths' 'on no chain' 'no tree' 'tck has latency' -- \
+	  python3 scripts/check_implementation.py tests/cases/bad_implementation.def --chains tests/cases/bad_scan_chains.txt \
+	  --clocks tests/cases/bad_clock_report.txt
+
+dft: scan-chains scan-shift scan-shift-bad bist-tap bist-tap-fault bist-tap-bad reset-x reset-x-bad check-implementation \
+  check-implementation-bad check-floorplan-bad scan-capture scan-capture-bad
+	@echo "dft: passed"
+
+# Capture with the write data of one index buffer bit stuck at each value, which
+# the test-mode read data must bring to a register
+CAPTURE_MACRO = u_index0.u_macro
+CAPTURE_BIT = 17
+CAPTURE_PATTERNS = 64
+CAPTURE_BENCH = scan_capture_tb $(SIM_INCLUDE)$(DFT_RUN) tb/scan_capture_tb.sv $(NETLIST_BENCH) $(DFT_DIR)/macros.sv \
+  +patterns=$(CAPTURE_PATTERNS)
+CAPTURE_INPUTS = $(DFT_RUN)/scan_chains.svh $(DFT_RUN)/capture_fault.svh $(DFT_RUN)/cells.v $(DFT_DIR)/macros.sv tb/scan_capture_tb.sv
+
+.PHONY: scan-capture scan-capture-bad
+
+$(DFT_RUN)/capture_fault.svh: $(DFT_NETLIST) scripts/capture_fault.py scripts/scan_chains.py scripts/netlist.py
+	$(DFT_PIN) python3 scripts/capture_fault.py $(DFT_NETLIST) --macro $(CAPTURE_MACRO) --bit $(CAPTURE_BIT) -o $@ \
+	  > $(DFT_RUN)/capture_fault.log 2>&1 || (tail -20 $(DFT_RUN)/capture_fault.log; exit 1)
+	@grep -E 'wd_in|fault site|seen at' $(DFT_RUN)/capture_fault.log
+
+scan-capture: $(CAPTURE_INPUTS)
+	$(DFT_PIN) $(SIMULATE_NETLIST) $(CAPTURE_BENCH) > $(DFT_RUN)/scan_capture.log 2>&1 || (tail -30 $(DFT_RUN)/scan_capture.log; exit 1)
+	@grep -E 'chains, longest|fault on|[1-9][0-9]* differ|^  chain|^(pass|FAIL)|^SCAN CAPTURE' $(DFT_RUN)/scan_capture.log
+	@tail -1 $(DFT_RUN)/scan_capture.log | grep -q 'SCAN CAPTURE PASS'
+
+# Hold test_mode low in capture, where the macros give unknown read data, so the
+# fault must go undetected
+scan-capture-bad: $(CAPTURE_INPUTS)
+	$(EXPECT_FAIL) 'FAIL stuck at 0 not detected' 'FAIL stuck at 1 not detected' 'SCAN CAPTURE FAIL' -- \
+	  $(DFT_PIN) $(SIMULATE_NETLIST) $(CAPTURE_BENCH) +capture_test_mode=0

@@ -63,10 +63,13 @@ if {!$tester_clock} {
   set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
   # Bound configuration data and requests by a core period, because the core samples them while the handshake holds them.
   set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-  # Skip hold on the snapshot handshake, whose far end samples it asynchronously.
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-  # Skip hold on the configuration handshake, whose far end samples it asynchronously.
-  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  # The layout mode keeps hold on these paths, because the test modes time both clocks from one tester clock.
+  if {![info exists crossing_hold] || !$crossing_hold} {
+    # Skip hold on the snapshot handshake, whose far end samples it asynchronously.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    # Skip hold on the configuration handshake, whose far end samples it asynchronously.
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  }
 }
 
 # Core and TAP crossings

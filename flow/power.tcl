@@ -16,11 +16,14 @@ set_voltage_domain -power VDD -ground VSS
 # M1 and M2 rails follow the rows, M5 and M6 straps spread the rails, M7 is a
 # mesh between the signal layers and M8 and M9 carry power alone from the bumps.
 # The M9 straps repeat ten times a bump pitch and sit so that every 16 um pad
-# covers three straps of its own net.
+# covers three straps of its own net. Straps of 1 um and wider need 1 um to the
+# next one, so 1.44 um is the widest that the 2.5 um step between nets allows.
+# An IR run at the first routed layout read 1.6% of drop on VDD at 94 mW with
+# 1.6 um straps, against the 2.4% limit.
 set bump_pitch 50.0
 set pad_half 8.0
 set strap_pitch [expr {$bump_pitch / 10}]
-set strap_width 1.6
+set strap_width 1.44
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set m9_offset [expr {fmod($bump_pitch / 2 - 0.75 * $strap_pitch - $core_x + $bump_pitch, $strap_pitch)}]

@@ -1,0 +1,34 @@
+# Global routing and repair on its routes
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage cts
+
+# Route globally on M2 to M7, clocks on M4 and above
+# M8 and M9 carry power alone, and M1 is left to pin access.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+
+# Repair on the global routes at both corners, then route the changes again
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_corners "grt before repair"
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15 -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_incremental.rpt
+
+# Repair antennas on the global routes
+# The kit's LEF has no antenna rules, so this finds nothing on ASAP7 and stays for a change of kit.
+repair_antennas -ratio_margin 20
+check_antennas
+
+save_stage grt
+
+estimate_parasitics -global_routing
+report_corners grt
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
