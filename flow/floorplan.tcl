@@ -41,6 +41,19 @@ set site_width 0.054
 set row_height 0.270
 set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
 set sites [expr {int(round($rows * $row_height * $aspect / $site_width))}]
+puts "floorplan: the utilization gives $rows rows of $sites sites"
+
+# The outline is frozen with the RTL: 566 rows of 4,528 sites (a core of
+# 244.51 x 152.82 um, a die of 248.83 x 157.14 um), which is what the lines
+# above gave for the frozen netlist. The check below stops a netlist that
+# would need another outline.
+set frozen_rows 566
+set frozen_sites 4528
+if {abs($rows - $frozen_rows) > 6 || abs($sites - $frozen_sites) > 48} {
+  error "floorplan: the netlist needs $rows rows of $sites sites, far from the frozen $frozen_rows rows of $frozen_sites"
+}
+set rows $frozen_rows
+set sites $frozen_sites
 set core_space 2.16
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $platform/openRoad/make_tracks.tcl
