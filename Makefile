@@ -127,19 +127,40 @@ $(BUILD_DIR)/final_timing_%.txt: $(BUILD_DIR)/final.odb flow/report.tcl
 
 report-final: $(foreach mode,$(MODES),$(BUILD_DIR)/final_timing_$(mode).txt)
 
+# Hand-off views: abstract, timing view and parasitics at each corner, netlist, and constraints by mode
+# Each corner and mode is written in a session of its own.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_VIEWS = $(HANDOFF_DIR)/tess_expander_slow.lib $(HANDOFF_DIR)/tess_expander_fast.lib \
+  $(foreach mode,mbist shift capture,$(HANDOFF_DIR)/tess_expander_$(mode).sdc)
+.PHONY: handoff
+
+$(HANDOFF_DIR)/tess_expander_%.lib: $(BUILD_DIR)/final.odb flow/handoff.tcl $(FLOW_SETUP)
+	@mkdir -p $(HANDOFF_DIR)
+	CORNERS=$* MODE=func $(PIN) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/$*.log; exit 1)
+	$(CHECK_LOG) $(HANDOFF_DIR)/$*.log
+
+$(HANDOFF_DIR)/tess_expander_%.sdc: $(BUILD_DIR)/final.odb flow/handoff.tcl $(FLOW_SETUP)
+	@mkdir -p $(HANDOFF_DIR)
+	CORNERS=slow MODE=$* $(PIN) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/$*.log; exit 1)
+	$(CHECK_LOG) $(HANDOFF_DIR)/$*.log
+
+handoff: $(BUILD_DIR)/final.gds $(HANDOFF_VIEWS)
+	@ls $(HANDOFF_DIR)/tess_expander* $(BUILD_DIR)/final.gds
+
 # Sign-off of the slack and limits alone, between layouts
 signoff-partial: $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_partial
 
 # Everything from synthesis to GDS, then the project's own checks and the whole sign-off
 # Both run to the end, so that one failure does not hide the other's.
-signoff: $(BUILD_DIR)/final.gds report-final ir
+SIGNOFF_ARGS ?=
+signoff: $(BUILD_DIR)/final.gds report-final ir handoff
 	@while read -r line; do grep -qxF "$$line" $(SIGNOFF_CONFIG) \
 	  || { echo "signoff: the [power] sources in $(SIGNOFF_CONFIG) differ from $(BUILD_DIR)/power_sources.toml"; exit 1; }; \
 	  done < $(BUILD_DIR)/power_sources.toml
 	@status=0; \
 	$(MAKE) dft || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Placed design against the floorplan and scan targets

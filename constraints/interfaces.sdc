@@ -1,7 +1,10 @@
 # Ports and crossings
 
 # Board-side drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing view leaves the driver to the integrating level.
+if {![info exists block_view] || !$block_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
