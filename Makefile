@@ -115,7 +115,8 @@ ir: $(BUILD_DIR)/ir.log
 
 # Picture of the final layout for the README
 doc/layout.png: $(BUILD_DIR)/final.gds scripts/layout_picture.py
-	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/final.gds $@
+	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/final.gds $@ $(BUILD_DIR)/final.def \
+	  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 
 picture: doc/layout.png
 
