@@ -92,7 +92,7 @@ Plan review
      - About 1,100 macro input pins need 55 to 63 ps of hold against 30 ps of clock-to-output.
      - minor
      - Hold buffers budgeted in the cell count. Macros clocked a little early off the register tree.
-     - Fast-corner hold in the first full sign-off run, not yet run
+     - Sign-off's hold check at the fast corner, run ``route-2`` (+10.2 ps in every mode)
    * - 12
      - A single-port store gives factor-1 patches one acceptance every two cycles.
      - minor
@@ -109,7 +109,7 @@ Plan review
      - minor
      - ``scan_en`` drives the gates' test enable and the macro enables, and ``test_mode`` replaces
        read data with a known value.
-     - Scan-shift and capture simulation on the final netlist, not yet run
+     - ``make scan-shift`` and ``make scan-capture`` on the final netlist, run ``route-2``
    * - 15
      - A cell ceiling of 100,000 read as 1.5 times the setting lets synthesis reach 150,000.
      - minor
@@ -161,7 +161,8 @@ Second review
      - serious
      - In test mode each wrapper's read data is an exclusive-or pattern of its own write data, address
        and controls, which the read-data registers capture.
-     - Scan capture simulation on the final netlist, not yet run
+     - ``make scan-capture`` on the final netlist, run ``route-2`` (the stuck write-data bit of
+       ``u_index0`` is caught at both values, and missed with ``test_mode`` low)
    * - 6
      - A core reset while ``tck`` is stopped leaves the TAP's memory-test request high, and the core
        starts the test again when its reset ends.

@@ -53,3 +53,30 @@ Test
 In scan shift and capture, ``clk`` and ``pclk`` must come from one tester clock. The TAP is not on the
 scan chains. The memory test is started and read through the TAP and runs on ``clk``, so ``clk`` must
 run during it. The test note gives the chain lengths and the TAP sequences.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``handoff/`` of the build folder, next to ``final.gds``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``tess_expander.lef``
+     - Abstract, with every layer that the block uses blocked over the die
+   * - ``tess_expander_slow.lib``, ``tess_expander_fast.lib``
+     - Timing views at SS and FF, each written in a session with only its own corner loaded
+   * - ``tess_expander_slow.spef``, ``tess_expander_fast.spef``
+     - Extracted parasitics at each corner
+   * - ``tess_expander.v``
+     - Final netlist
+   * - ``tess_expander_func.sdc`` and one for each other mode
+     - Constraints as the block was signed off, without the board-side input driver
+
+The timing views leave the input driver out, so that the engine counts its own drivers once. Inside
+the final layout the ``clk`` tree reaches the registers 233 to 276 ps after the pin, the ``pclk``
+tree 102 to 113 ps and the ``tck`` tree 82 to 88 ps (run ``route-2``), and the views carry these
+latencies.

@@ -333,9 +333,13 @@ Floorplan and power
 
 The outline is a rectangle of 1.6 to 1, wider than tall. Utilization is standard-cell area (taps
 included, fill and decap excluded) over the core area less the macros, held at 56%. The macros take
-8,730 um\ :sup:`2` (two of 16.72 x 84.0, four of 16.72 x 42.0 and two of 33.25 x 46.8). With about
-8,000 um\ :sup:`2` of cells after the clock tree and repair, the core is about 8,000 / 0.56 + 8,730 =
-23,000 um\ :sup:`2`, or about 192 x 120 um. The outline is fixed from the first full layout.
+8,730 um\ :sup:`2` (two of 16.72 x 84.0, four of 16.72 x 42.0 and two of 33.25 x 46.8). The plan's
+estimate was about 8,000 um\ :sup:`2` of cells after the clock tree and repair, a core of about
+23,000 um\ :sup:`2`. The frozen netlist synthesizes to 13,370 um\ :sup:`2` of cells (the runs'
+records give the cause), and with 1,196 um\ :sup:`2` more for the scan flip-flops and a tenth for the
+clock tree and repair it needs 16,022 / 0.56 + 8,730 = 37,340 um\ :sup:`2` of core. The outline was
+frozen with the RTL at 566 rows of 4,528 sites: a core of 244.51 x 152.82 um (37,366 um\ :sup:`2`)
+inside a die of 248.83 x 157.14 um (39,101 um\ :sup:`2`), 2.16 um of margin all round.
 
 The patch port is on the west edge, the batch port on the east edge, and APB, TAP, scan, clocks and
 resets on the south edge. The two patch-store macros sit in the north-west behind the input registers,

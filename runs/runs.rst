@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is the worst setup slack at the slow corner
+in ``func`` (``mbist`` is equal in every run so far), hold at the fast corner, overflow from global
+route, DRC from the router, area as synthesized cell area. From ``route-1`` on, setup and hold slack
+are sign-off's, the worst over all four modes on extracted wires. The record of each run is the page
+of its name. Figures of ``route-1`` that were not kept are marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 10 10 10 10 10 10
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``trial-1``
+     - placement
+     - 95,371
+     - +8.0
+     - 0
+     - not run
+     - 0
+     - not run
+     - 13,163
+   * - ``route-1``
+     - GDS, before the RTL freeze
+     - not kept
+     - +32
+     - 0
+     - -80 (shift, capture)
+     - not kept
+     - not kept
+     - not kept
+   * - ``route-2``
+     - GDS, frozen RTL, whole sign-off
+     - 97,176
+     - +26.7
+     - 0
+     - +10.2
+     - 24 edges
+     - 0
+     - 13,370
