@@ -75,7 +75,7 @@ Plan review
        counts SRAM power.
      - minor
      - No macro power added. The Liberty figure exceeds the requirements' 2.5 mW.
-     - Sign-off power and IR checks, not yet run
+     - Sign-off's power and IR checks, run ``route-2`` (55.1 mW, drop 1.12% at most)
    * - 9
      - The workload run had idle phases, while the drop limit is defined on the sustained
        maximum-factor stream.

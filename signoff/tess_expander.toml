@@ -135,5 +135,8 @@ reason = "IEEE 1149.1 asynchronous clear of the TAP; the TAP leaves Test-Logic-R
 # at the M9 straps under each 16 um pad (the power stage writes these points)
 [power]
 mode = "func"
+# The sustained maximum-factor section of the workload, where the drop limit is defined
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 sources.VDD = [["M9", 31.250, 19.000], ["M9", 31.250, 25.000], ["M9", 31.250, 31.000], ["M9", 26.250, 19.000], ["M9", 26.250, 25.000], ["M9", 26.250, 31.000], ["M9", 21.250, 19.000], ["M9", 21.250, 25.000], ["M9", 21.250, 31.000], ["M9", 31.250, 119.000], ["M9", 31.250, 125.000], ["M9", 31.250, 131.000], ["M9", 26.250, 119.000], ["M9", 26.250, 125.000], ["M9", 26.250, 131.000], ["M9", 21.250, 119.000], ["M9", 21.250, 125.000], ["M9", 21.250, 131.000], ["M9", 81.250, 69.000], ["M9", 81.250, 75.000], ["M9", 81.250, 81.000], ["M9", 76.250, 69.000], ["M9", 76.250, 75.000], ["M9", 76.250, 81.000], ["M9", 71.250, 69.000], ["M9", 71.250, 75.000], ["M9", 71.250, 81.000], ["M9", 131.250, 19.000], ["M9", 131.250, 25.000], ["M9", 131.250, 31.000], ["M9", 126.250, 19.000], ["M9", 126.250, 25.000], ["M9", 126.250, 31.000], ["M9", 121.250, 19.000], ["M9", 121.250, 25.000], ["M9", 121.250, 31.000], ["M9", 131.250, 119.000], ["M9", 131.250, 125.000], ["M9", 131.250, 131.000], ["M9", 126.250, 119.000], ["M9", 126.250, 125.000], ["M9", 126.250, 131.000], ["M9", 121.250, 119.000], ["M9", 121.250, 125.000], ["M9", 121.250, 131.000], ["M9", 181.250, 69.000], ["M9", 181.250, 75.000], ["M9", 181.250, 81.000], ["M9", 176.250, 69.000], ["M9", 176.250, 75.000], ["M9", 176.250, 81.000], ["M9", 171.250, 69.000], ["M9", 171.250, 75.000], ["M9", 171.250, 81.000], ["M9", 231.250, 19.000], ["M9", 231.250, 25.000], ["M9", 231.250, 31.000], ["M9", 226.250, 19.000], ["M9", 226.250, 25.000], ["M9", 226.250, 31.000], ["M9", 221.250, 19.000], ["M9", 221.250, 25.000], ["M9", 221.250, 31.000], ["M9", 231.250, 119.000], ["M9", 231.250, 125.000], ["M9", 231.250, 131.000], ["M9", 226.250, 119.000], ["M9", 226.250, 125.000], ["M9", 226.250, 131.000], ["M9", 221.250, 119.000], ["M9", 221.250, 125.000], ["M9", 221.250, 131.000]]
 sources.VSS = [["M9", 28.750, 69.000], ["M9", 28.750, 75.000], ["M9", 28.750, 81.000], ["M9", 23.750, 69.000], ["M9", 23.750, 75.000], ["M9", 23.750, 81.000], ["M9", 18.750, 69.000], ["M9", 18.750, 75.000], ["M9", 18.750, 81.000], ["M9", 78.750, 19.000], ["M9", 78.750, 25.000], ["M9", 78.750, 31.000], ["M9", 73.750, 19.000], ["M9", 73.750, 25.000], ["M9", 73.750, 31.000], ["M9", 68.750, 19.000], ["M9", 68.750, 25.000], ["M9", 68.750, 31.000], ["M9", 78.750, 119.000], ["M9", 78.750, 125.000], ["M9", 78.750, 131.000], ["M9", 73.750, 119.000], ["M9", 73.750, 125.000], ["M9", 73.750, 131.000], ["M9", 68.750, 119.000], ["M9", 68.750, 125.000], ["M9", 68.750, 131.000], ["M9", 128.750, 69.000], ["M9", 128.750, 75.000], ["M9", 128.750, 81.000], ["M9", 123.750, 69.000], ["M9", 123.750, 75.000], ["M9", 123.750, 81.000], ["M9", 118.750, 69.000], ["M9", 118.750, 75.000], ["M9", 118.750, 81.000], ["M9", 178.750, 19.000], ["M9", 178.750, 25.000], ["M9", 178.750, 31.000], ["M9", 173.750, 19.000], ["M9", 173.750, 25.000], ["M9", 173.750, 31.000], ["M9", 168.750, 19.000], ["M9", 168.750, 25.000], ["M9", 168.750, 31.000], ["M9", 178.750, 119.000], ["M9", 178.750, 125.000], ["M9", 178.750, 131.000], ["M9", 173.750, 119.000], ["M9", 173.750, 125.000], ["M9", 173.750, 131.000], ["M9", 168.750, 119.000], ["M9", 168.750, 125.000], ["M9", 168.750, 131.000], ["M9", 228.750, 69.000], ["M9", 228.750, 75.000], ["M9", 228.750, 81.000], ["M9", 223.750, 69.000], ["M9", 223.750, 75.000], ["M9", 223.750, 81.000], ["M9", 218.750, 69.000], ["M9", 218.750, 75.000], ["M9", 218.750, 81.000]]
