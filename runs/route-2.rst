@@ -90,6 +90,11 @@ The whole run took 2 hours 6 minutes with ``-j 6``, most of it in the timing aud
    PASS  goals        3 of 3 items passed
    SIGNOFF PASS tess_expander: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The configuration then took the power window from the workload's sustained maximum-factor
+section, and a second whole run (``signoff run --record -j 6`` at commit bb50948, on the same layout)
+gave SIGNOFF PASS with the same 28 checks, 55.1 mW and unchanged slack. Its figures are in
+``runs/signoff.csv``.
+
 Frozen, rebuilt, levels and faults have nothing to judge in this configuration, ASAP7 has no antenna
 rules, and the record was written by this run (``--record``) rather than compared. DRC ran on 80 of
 the die's 400 windows, and ASAP7 has no LVS deck, so LVS traced the GDS's wiring to the cells' pins.

@@ -13,7 +13,7 @@ tess_expander,exceptions,18
 tess_expander,hold_slack_ns,0.010174
 tess_expander,max_delays_ns,0.889
 tess_expander,period_ns,0.889
-tess_expander,power_mw,55.2035
+tess_expander,power_mw,55.127
 tess_expander,setup_slack_ns,0.02666
 tess_expander,synth_cells,97176
 tess_expander,timed_endpoints,138852

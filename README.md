@@ -37,9 +37,9 @@ because the macros have typical timing views only.
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
 | BIST through the TAP on the final netlist | March, all eight macros | passes, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 1.03%, VSS 1.12% at 55.1 mW (TT, sustained maximum-factor section), 1.41 W/mm² over the die | sign-off `ir` |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 1.03%, VSS 1.12% at 55.1 mW (TT, sustained maximum-factor section), 1.41 W/mm² over the die | sign-off `ir`, second whole run |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
-| Clock trees | | `clk` 233 to 276 ps, skew 42.9 ps; `pclk` 102 to 113 ps; `tck` 82 to 88 ps | `make clock-report` |
+| Clock trees | no target set | `clk` 233 to 276 ps, skew 42.9 ps; `pclk` 102 to 113 ps; `tck` 82 to 88 ps | `make clock-report` |
 
 ## Status
 
@@ -51,9 +51,9 @@ The block is signed off. `make signoff SIGNOFF_ARGS="--record -j 6"` at commit 2
 `route-2`) rebuilt it from synthesis to GDS, passed the project's own production-test and
 implementation checks (`make dft`), and the whole sign-off gave SIGNOFF PASS. That run took the power
 from the entire workload run. The sign-off configuration now takes it from the sustained
-maximum-factor section, as the specification's drop limit is defined there, and the power and IR
-checks passed again with it (55.1 mW, drop at most 1.12%). A second whole run on the final
-configuration is recorded in the run record `route-2`.
+maximum-factor section, where the specification's drop limit is defined, and a second whole
+`signoff run --record -j 6` on the same layout at commit bb50948 gave SIGNOFF PASS again (28 checks
+passed, 55.1 mW). `runs/signoff.csv` holds that run's figures.
 
 Closed: the RTL, bench, coverage and mutants, the layout to GDS in every mode at both corners,
 production test on the final netlist (scan shift through all 24 chains, memory test through the TAP,
