@@ -7,6 +7,11 @@ if {![info exists block_view] || !$block_view} {
 }
 set_load 5 [all_outputs]
 
+# Output transitions
+# The first cell beyond each output is timed by the engine for the edge of its own
+# BUFx4 driver, so every output keeps its transition within 60 ps.
+set_max_transition 60 [all_outputs]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

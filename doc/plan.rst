@@ -313,6 +313,15 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``presetn`` must reach the core through two core flip-flops, so 4 ``pclk`` cycles (20 ns) cover it.
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
+In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
+with ``clk`` reaching its 16,370 registers, latches and macros at 230 to 264 ps and ``pclk`` its 69
+registers at 106 to 121 ps (``make clock-report``, run ``route-3``). Balancing them would put a chain
+of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with it, to save
+only the hold buffers on paths between the two clocks. Of the 5,129 hold buffers of the final layout,
+95 pad such paths and 82 of those also pad a path within one clock, so the trees' difference costs 13
+buffers (``make hold-buffers``, run ``route-3``). Most hold buffers, 4,031, pad scan shift paths
+between neighbouring flip-flops, 122 pad macro inputs and 881 other paths within ``clk``.
+
 Test
 ----
 
@@ -331,23 +340,45 @@ The TAP starts it and reads back done and one pass or fail bit per macro.
 Floorplan and power
 -------------------
 
-The outline is a rectangle of 1.6 to 1, wider than tall. Utilization is standard-cell area (taps
-included, fill and decap excluded) over the core area less the macros, held at 56%. The macros take
-8,730 um\ :sup:`2` (two of 16.72 x 84.0, four of 16.72 x 42.0 and two of 33.25 x 46.8). The plan's
-estimate was about 8,000 um\ :sup:`2` of cells after the clock tree and repair, a core of about
-23,000 um\ :sup:`2`. The frozen netlist synthesizes to 13,370 um\ :sup:`2` of cells (the runs'
-records give the cause), and with 1,196 um\ :sup:`2` more for the scan flip-flops and a tenth for the
-clock tree and repair it needs 16,022 / 0.56 + 8,730 = 37,340 um\ :sup:`2` of core. The outline was
-frozen with the RTL at 566 rows of 4,528 sites: a core of 244.51 x 152.82 um (37,366 um\ :sup:`2`)
-inside a die of 248.83 x 157.14 um (39,101 um\ :sup:`2`), 2.16 um of margin all round.
+The outline is the die, a rectangle of 1.6 to 1, wider than tall, and the abstract's size is the
+die's. Utilization is standard-cell area (taps included, fill and decap excluded) over the core area
+less the macros, held at 56%. The macros take 8,730 um\ :sup:`2` (two of 16.72 x 84.0, four of
+16.72 x 42.0 and two of 33.25 x 46.8). The plan's estimate was about 8,000 um\ :sup:`2` of cells
+after the clock tree and repair, a core of about 23,000 um\ :sup:`2`. The frozen netlist synthesizes
+to 13,370 um\ :sup:`2` of cells (the runs' records give the cause), and with 1,196 um\ :sup:`2` more
+for the scan flip-flops and a tenth for the clock tree and repair it needs
+16,022 / 0.56 + 8,730 = 37,340 um\ :sup:`2` of core.
+
+The floorplan script derives the outline from these figures. The die's height is a whole number of
+0.27 um rows plus a margin of 2.16 um above and below, its width is 1.6 times its height, and the core
+holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
+comes nearest the needed area is 563, but that die (250.128 x 156.330 um, 39,103 um\ :sup:`2`) exceeds
+the specification's die area of 39,102 um\ :sup:`2`, so the script takes 562 rows. The die is
+249.696 x 156.060 um (38,968 um\ :sup:`2`) around a core of 245.376 x 151.740 um (4,544 sites by 562
+rows, 37,233 um\ :sup:`2`).
 
 The patch port is on the west edge, the batch port on the east edge, and APB, TAP, scan, clocks and
 resets on the south edge. The two patch-store macros sit in the north-west behind the input registers,
 the four reuse-cache banks in the north-middle beside the lanes and the sequencer, and the two index
 buffers in the north-east and south-east behind the output registers. Every macro stands at least
 15 um in from the west and east edges, so that the 258 patch pins and 577 batch pins spread along the
-whole edge on M4 and M6. Macros are placed in R0 or MY only, with their M4 pin edge facing the logic
+edge on M4 and M6. Macros are placed in R0 or MY only, with their M4 pin edge facing the logic
 that uses them, and channels between facing pin edges are at least 12 um wide.
+
+Each macro has banks of pins with one pin on every M4 track, and only M6 runs across a macro from
+west to east. Three rules keep the wires into the banks from meeting other traffic, which the first
+routed layout showed overflowing global routing beside ``u_index0``, ``u_index1`` and ``u_store_lo``.
+No edge pin stands in the rows of a bank of a macro behind that edge, so the batch pins run between and
+beside the index buffers' banks and the patch pins below the store's. Soft placement blockages fill the
+strips between those three macros' backs and the die edge, so that no logic is placed across a macro
+from the rest of its cone. A soft blockage 3 um deep stands in front of every pin edge. The index
+buffers' write-data bus is shared and runs along both of their pin edges from the packer between them,
+so their lanes are 9 um deep and reach 9 um round the corners into the middle. The index buffers'
+pin edges and inner edges also lie on the global router's 0.57 um grid, because a gcell that a macro
+edge cuts loses the tracks of its blocked part. A macro's origin also snaps to the 0.048 um M4 grid,
+so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 2.2 um below its upper
+edge. Global routing holds back a quarter of each layer's tracks for detailed routing, but only a tenth
+of M4, since a bank's pins take every M4 track in front of it.
 
 Power runs on M1 and M2 rails, M5 and M6 straps, a mesh on M7, and M8 and M9 straps for power alone.
 Signals use M1 to M7. Bumps stand on a 50 um grid, VDD and VSS alternating, fixed relative to the
@@ -367,3 +398,10 @@ partly traded against setup slack by clocking the macros a little early. Input p
 889 - 355 - 27 = 507 ps, so ``hs_`` inputs go straight into the skid buffer, and ``ds_ready`` drives only
 the output skid buffer's control because 445 ps of the period is spent outside. The two paths that must
 stay in one cycle, each lane's walk register and the store's retirement check, have no exception.
+
+Every output port is held to a transition of 60 ps at the slow corner, with the 5 fF load of the
+constraints. The first cell beyond an output is a register of the hull stage beside the west edge, or
+the first repeater of dispatch's route across the engine at the east edge. The engine times that cell
+for the edge of its own driver, and the block's inputs assume the same driver of the engine, a
+``BUFx4_ASAP7_75t_R``, whose edge into 5 to 12 fF at SS is 28 to 50 ps. At 60 ps a receiving
+``BUFx4`` is within 8 ps (1% of the period) of its delay at a 30 ps edge, so the engine's budgets hold.

@@ -20,15 +20,70 @@ proc bus {name} {
   lmap entry [lsort -integer -index 0 $ports] { lindex $entry 1 }
 }
 
-# Spread ports evenly along a whole edge, cycling through the layers
+# Rows of the pin banks of the macros that stand behind an edge
+# A port in these rows would send its wire over the macro on M6 just where the
+# bank's pin access, one pin on every M4 track, already climbs to M6.
+proc pin_banks {edge} {
+  set reach 20.0
+  set dbu $::dbu
+  set banks {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set gap [expr {$edge eq "left" ? [$box xMin] / double($dbu) : $::die_w - [$box xMax] / double($dbu)}]
+    if {$gap > $reach} continue
+    set rows [lsort -real [lmap iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}
+    }]]
+    set first [lindex $rows 0]
+    set last $first
+    foreach row [concat [lrange $rows 1 end] Inf] {
+      if {$row - $last > 1.0} {
+        if {$last - $first > 5.0} {
+          lappend banks [list [expr {$first - 1.0}] [expr {$last + 1.0}]]
+          puts [format "pins: %s edge keeps clear of %s's pins from %.2f to %.2f um" $edge [$inst getName] $first $last]
+        }
+        set first $row
+      }
+      set last $row
+    }
+  }
+  return $banks
+}
+
+# Spread ports evenly along an edge outside the given rows, cycling through the layers
 # Pins keep 5 um from the corners, where the other edge's pins arrive.
-proc spread {edge layers ports} {
+proc spread {edge layers ports {banks {}}} {
   set corner 5.0
   set length [expr {$edge in {left right} ? $::die_h : $::die_w}]
-  set step [expr {($length - 2 * $corner) / [llength $ports]}]
+  set segments [list [list $corner [expr {$length - $corner}]]]
+  foreach bank $banks {
+    lassign $bank low high
+    set segments [concat {*}[lmap segment $segments {
+      lassign $segment start end
+      if {$high <= $start || $low >= $end} {
+        list $segment
+      } else {
+        set pieces {}
+        if {$low > $start} { lappend pieces [list $start $low] }
+        if {$high < $end} { lappend pieces [list $high $end] }
+        set pieces
+      }
+    }]]
+  }
+  set free 0.0
+  foreach segment $segments { set free [expr {$free + [lindex $segment 1] - [lindex $segment 0]}] }
+  set step [expr {$free / [llength $ports]}]
   set index 0
   foreach port $ports {
-    set along [expr {$corner + ($index + 0.5) * $step}]
+    set offset [expr {($index + 0.5) * $step}]
+    foreach segment $segments {
+      lassign $segment start end
+      if {$offset <= $end - $start} break
+      set offset [expr {$offset - ($end - $start)}]
+    }
+    set along [expr {round(($start + $offset) * 1000) / 1000.0}]
     switch $edge {
       left { set location [list 0 $along] }
       right { set location [list $::die_w $along] }
@@ -38,15 +93,15 @@ proc spread {edge layers ports} {
       -location $location -force_to_die_boundary
     incr index
   }
-  puts [format "pins: %d on the %s edge, %.3f um apart" [llength $ports] $edge $step]
+  puts [format "pins: %d on the %s edge over %.1f um, %.3f um apart" [llength $ports] $edge $free $step]
 }
 
 # Patch input on the west edge
-spread left {M4 M6} [list hs_valid hs_ready {*}[bus hs_data]]
+spread left {M4 M6} [list hs_valid hs_ready {*}[bus hs_data]] [pin_banks left]
 
 # Batch output on the east edge
 spread right {M4 M6} [list ds_valid ds_ready {*}[bus ds_data] {*}[bus ds_vcount] {*}[bus ds_vtag] ds_vfirst ds_vlast \
-  {*}[bus ds_handle] {*}[bus ds_icount] {*}[bus ds_itag] ds_ifirst ds_ilast ds_ilines]
+  {*}[bus ds_handle] {*}[bus ds_icount] {*}[bus ds_itag] ds_ifirst ds_ilast ds_ilines] [pin_banks right]
 
 # Scan, TAP, APB, clocks and resets on the south edge
 # The core clock and reset sit near the middle, between the APB inputs and outputs.

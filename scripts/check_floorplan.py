@@ -9,9 +9,16 @@ import tomllib
 TOP_LIMITS = "signoff/tess_expander.limits.toml"
 UTILIZATION = 0.56
 ASPECT = 1.6
+# The die and the abstract are on the kit's 0.001 um grid. Rounding each edge to
+# the grid moves W - 1.6 H by up to 1.3 steps, so two steps are allowed.
+GRID = 0.001
+ASPECT_TOLERANCE = 2 * GRID
+BLOCK = "tess_expander"
 EDGE_INSET = 15.0
 CHANNEL = 12.0
 HALO = 1.0
+# Macros at the north and south edges may stand off them by up to one step of the routing grids
+EDGE_ROOM = 4.6
 MACROS = {
     "u_store_lo": "fakeram_256x128", "u_store_hi": "fakeram_256x128",
     "u_reuse0": "fakeram_256x64", "u_reuse1": "fakeram_256x64",
@@ -27,6 +34,13 @@ def check(condition, text):
     print(("pass " if condition else "FAIL ") + text, flush=True)
     if not condition:
         failures.append(text)
+
+
+def check_aspect(name, width, height):
+    error = round(width - ASPECT * height, 6) + 0.0
+    check(height > 0 and abs(error) <= ASPECT_TOLERANCE + 1e-9,
+          f"{name} aspect {width / max(height, GRID):.4f}:1 is {ASPECT}:1 (W - {ASPECT} H = {error:+.4f} um, "
+          f"at most {ASPECT_TOLERANCE} um)")
 
 
 def read_lef(paths):
@@ -120,8 +134,8 @@ def setting(path, name):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py PLACED.def")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: check_floorplan.py PLACED.def [ABSTRACT.lef]")
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     cells = read_lef(glob.glob(os.path.join(lef_dir, "*.lef")))
     design = read_def(sys.argv[1])
@@ -136,7 +150,8 @@ def main():
     with open("flow/place.tcl") as script:
         signal = re.search(r"set_routing_layers -signal (M\d)-(M\d)", script.read())
     with open(TOP_LIMITS, "rb") as limits_file:
-        limits = tomllib.load(limits_file)["routing"]
+        top_limits = tomllib.load(limits_file)
+    limits = top_limits["routing"]
     top = limits["top_layer"]
     check(signal is not None and LAYERS.index(signal.group(2)) <= LAYERS.index(top),
           f"placement routes signals no higher than {top}")
@@ -146,8 +161,23 @@ def main():
     core = [min(x for x, _, _, _ in rows), min(y for _, y, _, _ in rows),
             max(x + count * step for x, _, count, step in rows), max(y for _, y, _, _ in rows) + 0.27]
     core_w, core_h = core[2] - core[0], core[3] - core[1]
-    print(f"core {core_w:.2f} x {core_h:.2f} um, die {design['die'][2]:.2f} x {design['die'][3]:.2f} um")
-    check(abs(core_w / core_h - ASPECT) < 0.02 * ASPECT, f"core aspect {core_w / core_h:.3f} is {ASPECT} within 2%")
+    die_w, die_h = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
+    print(f"core {core_w:.3f} x {core_h:.3f} um ({core_w / core_h:.4f}:1), die {die_w:.3f} x {die_h:.3f} um")
+    check_aspect("die", die_w, die_h)
+    goals = [goal["max"] for goal in top_limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    check(len(goals) == 1, f"{TOP_LIMITS} holds one die_area_um2 goal")
+    if goals:
+        check(die_w * die_h <= goals[0], f"die area {die_w * die_h:.1f} um2 is at most the goal of {goals[0]} um2")
+
+    # Abstract against the die
+    if len(sys.argv) == 3:
+        abstract = read_lef([sys.argv[2]]).get(BLOCK)
+        check(abstract is not None, f"{sys.argv[2]} holds MACRO {BLOCK}")
+        if abstract:
+            lef_w, lef_h = abstract["size"]
+            same = round(lef_w / GRID) == round(die_w / GRID) and round(lef_h / GRID) == round(die_h / GRID)
+            check(same, f"abstract size {lef_w:.3f} x {lef_h:.3f} um is the die's {die_w:.3f} x {die_h:.3f} um")
+            check_aspect("abstract", lef_w, lef_h)
 
     # Macros
     macros = {}
@@ -216,7 +246,7 @@ def main():
     middle = (core[0] + core[2]) / 2
     for name, box in boxes.items():
         wrapper = name.split(".")[0]
-        top_side = core[3] - box[3] < 1.0
+        top_side = core[3] - box[3] < EDGE_ROOM
         if wrapper.startswith("u_store"):
             check(top_side and box[2] < middle, f"{name} sits in the north-west")
         elif wrapper.startswith("u_reuse"):
@@ -225,7 +255,7 @@ def main():
         elif wrapper == "u_index0":
             check(top_side and box[0] > middle, f"{name} sits in the north-east")
         elif wrapper == "u_index1":
-            check(box[1] - core[1] < 1.0 and box[0] > middle, f"{name} sits in the south-east")
+            check(box[1] - core[1] < EDGE_ROOM and box[0] > middle, f"{name} sits in the south-east")
 
     # Halos and utilization
     cell_area = 0.0
