@@ -114,11 +114,24 @@ $(BUILD_DIR)/ir.log: $(BUILD_DIR)/final.odb flow/ir.tcl
 ir: $(BUILD_DIR)/ir.log
 
 # Picture of the final layout for the README
-doc/layout.png: $(BUILD_DIR)/final.gds scripts/layout_picture.py
-	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/final.gds $@ $(BUILD_DIR)/final.def \
-	  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+doc/layout.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
+	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py $(BUILD_DIR)/final.def $@ $(GDS_LEFS)
 
 picture: doc/layout.png
+
+# Routing demand of the global route against its tracks, with the router's overflow marked
+# The stages are not made from here, so the guides are written again on every call.
+.PHONY: congestion-picture
+congestion-picture:
+	@test -f $(BUILD_DIR)/grt.odb || (echo "congestion-picture: no database $(BUILD_DIR)/grt.odb"; exit 1)
+	@log=$$(STAGE=grt $(PIN) $(LAYOUT) flow/guides.tcl 2>&1) || { echo "$$log" | tail -20; exit 1; }; echo "$$log" | tail -1
+	$(PIN) $(PYTHON_EXE) scripts/congestion_picture.py $(BUILD_DIR)/grt.guide $(BUILD_DIR)/grt.def $(BUILD_DIR)/congestion.png \
+	  $(GDS_LEFS) $(addprefix --report ,$(wildcard $(BUILD_DIR)/grt_congestion.rpt $(BUILD_DIR)/grt_congestion_incremental.rpt))
+
+# Hold buffers of the final layout by cause, and how many came after the clock tree stage
+.PHONY: hold-buffers
+hold-buffers: $(BUILD_DIR)/final.odb scripts/hold_buffers.py
+	$(PIN) python3 scripts/hold_buffers.py $(BUILD_DIR)/final.def --earlier $(BUILD_DIR)/cts.def $(addprefix --lef ,$(GDS_LEFS))
 
 # Final timing by mode, at both corners on extracted wires
 $(BUILD_DIR)/final_timing_%.txt: $(BUILD_DIR)/final.odb flow/report.tcl
@@ -148,6 +161,40 @@ $(HANDOFF_DIR)/tess_expander_%.sdc: $(BUILD_DIR)/final.odb flow/handoff.tcl $(FL
 handoff: $(BUILD_DIR)/final.gds $(HANDOFF_VIEWS)
 	@ls $(HANDOFF_DIR)/tess_expander* $(BUILD_DIR)/final.gds
 
+# Read the views back at each corner in a fresh session, as the integrating level reads them
+HANDOFF_CHECK_DIR ?= $(BUILD_DIR)/handoff_check
+HANDOFF_CHECK = HANDOFF_FAULTS=tools/handoff_faults.txt MODES="$(MODES)" $(PIN) $(LAYOUT) flow/handoff_check.tcl
+HANDOFF_CHECK_LINES = grep -E '^(FAIL|  (found|stopped):|handoff_check:)'
+.PHONY: handoff-check handoff-check-bad
+
+handoff-check: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; for corner in slow fast; do \
+	  log=$(HANDOFF_CHECK_DIR)/$$corner.log; \
+	  if HANDOFF_DIR=$(HANDOFF_DIR) CORNERS=$$corner $(HANDOFF_CHECK) > $$log 2>&1; then $(HANDOFF_CHECK_LINES) $$log; \
+	  else status=1; $(HANDOFF_CHECK_LINES) $$log; grep -qE '^handoff_check: [0-9]+ checks failed' $$log || tail -20 $$log; fi; \
+	done; exit $$status
+
+# Take one loaded net out of the slow parasitics, add a port that does not exist to the
+# mbist constraints and rename tdo in the slow timing view, which the check must each reject
+handoff-check-bad: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_CHECK_DIR)/bad
+	@mkdir -p $(HANDOFF_CHECK_DIR)/bad
+	ln -s $(abspath $(wildcard $(HANDOFF_DIR)/tess_expander*)) $(HANDOFF_CHECK_DIR)/bad/
+	rm $(HANDOFF_CHECK_DIR)/bad/tess_expander_slow.spef $(HANDOFF_CHECK_DIR)/bad/tess_expander_mbist.sdc \
+	  $(HANDOFF_CHECK_DIR)/bad/tess_expander_slow.lib
+	awk '/^\*D_NET/ { held = ""; pins = 0; holding = 1 } \
+	  holding { held = held $$0 "\n"; if (/^\*[IP] /) pins++; \
+	    if (/^\*END/) { holding = 0; if (!dropped && pins > 1) dropped = 1; else printf "%s", held }; next } \
+	  { print }' $(HANDOFF_DIR)/tess_expander_slow.spef > $(HANDOFF_CHECK_DIR)/bad/tess_expander_slow.spef
+	{ cat $(HANDOFF_DIR)/tess_expander_mbist.sdc; echo 'set_input_delay 100 -clock [get_clocks clk] [get_ports hs_spare]'; } \
+	  > $(HANDOFF_CHECK_DIR)/bad/tess_expander_mbist.sdc
+	sed 's/pin("tdo")/pin("tdo_out")/' $(HANDOFF_DIR)/tess_expander_slow.lib > $(HANDOFF_CHECK_DIR)/bad/tess_expander_slow.lib
+	@! cmp -s $(HANDOFF_DIR)/tess_expander_slow.lib $(HANDOFF_CHECK_DIR)/bad/tess_expander_slow.lib
+	$(EXPECT_FAIL) 'FAIL the timing view has the' 'tdo_out' 'FAIL constraints of mbist' 'hs_spare' \
+	  'FAIL every driver with a load has parasitics at slow (1 without' -- \
+	  env HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/bad CORNERS=slow $(HANDOFF_CHECK)
+
 # Sign-off of the slack and limits alone, between layouts
 signoff-partial: $(BUILD_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_partial
@@ -168,11 +215,20 @@ signoff: $(BUILD_DIR)/final.gds report-final ir handoff
 check-floorplan: $(BUILD_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/place.def
 
-# The check must reject a floorplan that breaks its rules
+# The check must reject a floorplan that breaks its rules, and a die of 1.6:1 over the area goal
 check-floorplan-bad:
-	@if python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def; then \
-	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
-	else echo "check-floorplan-bad: the bad floorplan was rejected, as it must be"; fi
+	$(EXPECT_FAIL) 'FAIL die aspect' 'is placed R0 or MY (E)' 'cells inside the' -- \
+	  python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def
+	$(EXPECT_FAIL) 'FAIL die area' -- python3 scripts/check_floorplan.py tests/cases/bad_die_area.def
+
+# Abstract of the hand-off against the final die, and one whose size is not the die's
+.PHONY: check-abstract check-abstract-bad
+check-abstract: $(HANDOFF_VIEWS)
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def $(HANDOFF_DIR)/tess_expander.lef
+
+check-abstract-bad:
+	$(EXPECT_FAIL) 'FAIL abstract size' -- \
+	  python3 scripts/check_floorplan.py tests/cases/bad_die_area.def tests/cases/bad_abstract.lef
 
 # Constraints and taps of the placed design
 signoff-early: $(BUILD_DIR)/place.odb
@@ -371,3 +427,47 @@ scan-capture: $(CAPTURE_INPUTS)
 scan-capture-bad: $(CAPTURE_INPUTS)
 	$(EXPECT_FAIL) 'FAIL stuck at 0 not detected' 'FAIL stuck at 1 not detected' 'SCAN CAPTURE FAIL' -- \
 	  $(DFT_PIN) $(SIMULATE_NETLIST) $(CAPTURE_BENCH) +capture_test_mode=0
+
+# Figures of the integration notes, from the final layout, its views and its whole sign-off
+SIGNOFF_DIR ?= build/signoff/tess_expander
+NOTES_DIR ?= build/notes_work
+ENGINE_COPIES = 8
+IR_SCALE = 1.25
+SIGNOFF_FIGURES = --report $(SIGNOFF_DIR)/report.json --def $(BUILD_DIR)/final.def
+POWER_SPLIT = CORNERS=typical POWER_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl $(PIN) $(LAYOUT) flow/power_split.tcl
+.PHONY: integration-figures bump-table ir-budget power-split view-figures bench-figures integration-figures-bad
+
+bump-table:
+	python3 scripts/bump_table.py $(BUILD_DIR)/bumps.csv --ir-script flow/ir.tcl
+
+ir-budget:
+	python3 scripts/ir_budget.py $(SIGNOFF_FIGURES) --ir-dir $(SIGNOFF_DIR)/ir --limits signoff/tess_expander.limits.toml \
+	  --scale $(IR_SCALE)
+
+# Split the window's power with sign-off's parasitics, and total it once more on the router's own extraction
+power-split:
+	@test -f $(BUILD_DIR)/final.odb || (echo "power-split: no database $(BUILD_DIR)/final.odb"; exit 1)
+	@mkdir -p $(NOTES_DIR)
+	POWER_SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef $(POWER_SPLIT) > $(NOTES_DIR)/power_split.log 2>&1 \
+	  || (tail -20 $(NOTES_DIR)/power_split.log; exit 1)
+	POWER_SPEF= $(POWER_SPLIT) > $(NOTES_DIR)/power_split_extracted.log 2>&1 || (tail -20 $(NOTES_DIR)/power_split_extracted.log; exit 1)
+	python3 scripts/power_table.py $(NOTES_DIR)/power_split.log --extracted $(NOTES_DIR)/power_split_extracted.log \
+	  $(SIGNOFF_FIGURES) --copies $(ENGINE_COPIES)
+
+view-figures:
+	python3 scripts/view_figures.py --lef $(HANDOFF_DIR)/tess_expander.lef --lib slow=$(HANDOFF_DIR)/tess_expander_slow.lib \
+	  --lib fast=$(HANDOFF_DIR)/tess_expander_fast.lib
+
+bench-figures:
+	python3 scripts/signoff_report.py $(SIGNOFF_FIGURES) bench_small_patch_cycles
+
+integration-figures: bump-table ir-budget power-split view-figures bench-figures
+
+# Reject a sign-off report of another layout, a bump list without VSS and a split far from sign-off's power
+integration-figures-bad:
+	$(EXPECT_FAIL) 'was made on another layout' -- \
+	  python3 scripts/signoff_report.py --report tests/cases/stale_signoff_report.json --def tests/cases/power_layout.def power_mw
+	$(EXPECT_FAIL) 'FAIL no VSS bump' -- python3 scripts/bump_table.py tests/cases/bad_bumps.csv --ir-script flow/ir.tcl
+	$(EXPECT_FAIL) 'FAIL the split is more than 1% away' -- \
+	  python3 scripts/power_table.py tests/cases/power_split_groups.txt --extracted tests/cases/power_split_groups.txt \
+	  --report tests/cases/bad_power_report.json --def tests/cases/power_layout.def --copies $(ENGINE_COPIES)
