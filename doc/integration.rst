@@ -3,7 +3,8 @@ Integration notes
 
 The expander is hardened once and placed eight times in the geometry engine, one copy beside each
 hull-shader stage. This page tells you what a copy needs from the engine around it. The ports and
-their behaviour are on the interface page.
+their behaviour are on the interface page. The layout's figures on this page are from run ``route-2``
+and its whole sign-off, and ``make integration-figures`` prints them again from any later layout.
 
 Clocks and resets
 -----------------
@@ -37,22 +38,169 @@ block's port registers, with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 f
    * - Scan and test ports, and every data port in scan shift and capture
      - 40% of the 10 ns tester period
 
+Every output port meets a transition limit of 60 ps at the slow corner into the 5 fF load, so the
+first cell that you place beyond it sees an edge like that of your own ``BUFx4`` driver (the plan's
+timing budget gives the derivation). The timing views give each output's transition
+as a table against its load, so you can check a longer wire from the pin against the input that it
+drives.
+
+The timing views carry each clock tree as a minimum and a maximum clock tree path from the clock pin
+to the registers, a table against the transition at the pin. The figures below are read from the views
+at a transition of 20 ps. They leave out the board-side driver, like the rest of the views, so a timing
+run that keeps the driver reports latencies longer by its delay.
+
+.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-2``)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - SS minimum (ps)
+     - SS maximum (ps)
+     - FF minimum (ps)
+     - FF maximum (ps)
+   * - ``clk``
+     - 210.2
+     - 249.8
+     - 129.6
+     - 164.4
+   * - ``pclk``
+     - 62.7
+     - 73.9
+     - 41.9
+     - 49.8
+   * - ``tck``
+     - 53.2
+     - 62.2
+     - 35.4
+     - 41.1
+
 Physical
 --------
 
-The patch port's pins are on the west edge, the batch port's on the east edge, and APB, TAP, scan,
-clocks and resets on the south edge, on M4 and M6. Signals use M1 to M7. M8 and M9 carry power alone,
-so the engine routes over the block on M8 and above only where its own power straps allow. The block's
-power is fed at bumps on a 50 um grid, VDD and VSS alternating, fixed relative to the block's origin.
-Because the drops of the levels add, the engine's grid must keep its own static drop within the share
-of the 3% limit that the block leaves, which the block's sign-off report gives.
+The patch port's pins are on the west edge and the batch port's on the east edge, on M4 and M6. APB,
+TAP, scan, clocks and resets are on the south edge, on M5. Signals inside the block use M1 to M7, and
+M8 and M9 carry its power grid. The abstract blocks every layer from M1 to M9 over the whole die, so
+you must route around the block, never over it. The supply pins are the block's M9 straps.
+
+Power feed
+~~~~~~~~~~
+
+The block is fed at bumps on a 50 um grid, VDD and VSS alternating, at fixed places relative to the
+block's origin (the lower-left corner of the abstract). Each bump is a 16 x 16 um pad centred on its
+point, over M9 straps of its own net. The layout flow writes the points to ``bumps.csv`` in its build
+folder.
+
+.. list-table:: Net of each bump by its centre, in um from the block's origin (run ``route-2``)
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 20 16 16 16 16 16
+
+   * - y \\ x
+     - 25
+     - 75
+     - 125
+     - 175
+     - 225
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The static drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the power of the sustained
+maximum-factor workload, and the drops of the block's grid and of yours add. Sign-off's drop analysis
+ran at the workload window's own power, 55.13 mW (run ``route-2``). A static drop is linear in the load
+currents, so the block's drop at 1.25 times that power (68.91 mW) is 1.25 times the measured drop. The
+rest of the limit is left to your grid, from the supply to each bump.
+
+.. list-table:: Static drop on each rail (run ``route-2``)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Block at the window's power
+     - Block at 1.25 times that power
+     - Left to the engine's grid
+   * - VDD
+     - 7.21 mV (1.03%)
+     - 9.01 mV (1.29%)
+     - 11.99 mV (1.71%)
+   * - VSS
+     - 7.87 mV (1.12%)
+     - 9.83 mV (1.40%)
+     - 11.17 mV (1.60%)
+
+Power
+-----
+
+The power below is that of the sustained maximum-factor section of the workload (2,610 to 6,722 ns
+of the bench's workload run) at the typical corner. It takes the toggle rates that sign-off's power
+check simulated on the final netlist over that window, and sign-off's extracted parasitics. The SRAM
+figure is an estimate, because the macros have a typical view only and their power is what that view
+states, so the total is an estimate too.
+
+.. list-table:: Power over the workload window (run ``route-2``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - One copy (mW)
+     - Eight copies (mW)
+     - Share
+   * - Clock network (buffers and clock gates)
+     - 10.05
+     - 80.4
+     - 18.2%
+   * - Registers
+     - 22.53
+     - 180.2
+     - 40.9%
+   * - Combinational logic
+     - 11.28
+     - 90.2
+     - 20.5%
+   * - SRAMs (estimate)
+     - 11.27
+     - 90.2
+     - 20.4%
+   * - Total (estimate)
+     - 55.13
+     - 441.0
+     - 100%
+
+The total agrees with sign-off's power figure (55.127 mW) to within 0.001 mW. On the router's own
+extraction in place of sign-off's parasitics it is 55.69 mW, 1.0% more and almost all of it switching
+power, because that extraction hands the timer each net's capacitance without the couplings that
+sign-off's extraction keeps.
+
+Known limits
+------------
+
+No target covers the rate of small patches. A patch whose factors are all 1 is accepted once every
+6.93 cycles (bench figure ``small_patch_cycles``, sign-off's bench check of run ``route-2``), because
+the factor unit takes six cycles a patch, so a run of such patches holds the hull stage back to that
+rate through ``hs_ready``.
 
 Test
 ----
 
 In scan shift and capture, ``clk`` and ``pclk`` must come from one tester clock. The TAP is not on the
 scan chains. The memory test is started and read through the TAP and runs on ``clk``, so ``clk`` must
-run during it. The test note gives the chain lengths and the TAP sequences.
+run during it. The test note gives the chain lengths, the scan and TAP sequences and the length of
+the memory test.
 
 Hand-off views
 --------------
@@ -76,7 +224,14 @@ Hand-off views
    * - ``tess_expander_func.sdc`` and one for each other mode
      - Constraints as the block was signed off, without the board-side input driver
 
-The timing views leave the input driver out, so that the engine counts its own drivers once. Inside
-the final layout the ``clk`` tree reaches the registers 233 to 276 ps after the pin, the ``pclk``
-tree 102 to 113 ps and the ``tck`` tree 82 to 88 ps (run ``route-2``), and the views carry these
-latencies.
+The timing views leave the input driver out, so that the engine counts its own drivers once. The
+clock latencies that they carry are under the timing budgets above.
+
+``make handoff-check`` reads the views back at each corner in a fresh session of the router, as the
+engine reads them: the kit's, the macros' and the block's LEF and timing views of that corner, the
+netlist linked against them, every mode's constraints and the corner's parasitics. It fails on any
+error or timer warning during the reads (a constraint, parasitics net or netlist cell that matches
+nothing), on a pin that the abstract, the timing view and the netlist do not share with one
+direction, on a timing view without arcs, and on a driver with a load but no parasitics. Drivers
+without a load have no wire, so extraction leaves them out and the check accepts them.
+``make handoff-check-bad`` shows the check rejecting a removed net, an unknown port and a renamed pin.

@@ -17,8 +17,9 @@ tester clock at 100 MHz. To capture, you drop ``scan_en`` for one clock with ``t
 ``scan_en`` opens every clock gate and holds the macros idle, and ``test_mode`` replaces the macros'
 read data with a pattern of their inputs. The TAP is not on the chains.
 
-The final layout has 16,408 scan flip-flops and four lockup latches. Lengths count flip-flops alone,
-and a lockup latch adds no shift cycle, since it is transparent while the launching clock is low.
+The final layout of run ``route-2`` has 16,408 scan flip-flops and four lockup latches. Lengths count
+flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
+clock is low.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +45,47 @@ and a lockup latch adds no shift cycle, since it is transparent while the launch
 A shift therefore takes 684 clocks, and a chain of odd length (683) inverts its data. The layout
 flow writes the full order of each chain to ``scan_chains.txt`` in its build folder, and the pattern
 generator takes the order from there.
+
+A pattern takes 685 tester clocks, and the unload of its response overlaps the load of the next.
+
+.. list-table:: One pattern, in clocks of the 100 MHz tester clock
+   :header-rows: 1
+   :widths: 14 12 12 22 40
+
+   * - Cycle
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks in each cycle
+     - What happens
+   * - 1 to 684
+     - 1
+     - 1
+     - One pulse on ``clk`` and ``pclk``
+     - Load. Every chain shifts one bit from ``scan_in`` toward ``scan_out``, and the response of the
+       previous pattern leaves on ``scan_out``. The clock gates are open and the macros idle.
+   * - 685
+     - 1
+     - 0
+     - One pulse on ``clk`` and ``pclk``
+     - Capture. Every flip-flop takes its functional input, and each macro's read data is the pattern
+       of its own inputs.
+   * - 686 to 1,369
+     - 1
+     - 1
+     - One pulse on ``clk`` and ``pclk``
+     - Unload of the response, while the next pattern loads
+
+Hold ``trst_n`` low and ``tck`` stopped throughout, which keeps the TAP in reset, and hold ``rst_n``
+and ``presetn`` high. Change ``scan_en`` just after a rising edge, so that it is settled for the whole
+period before the next one (the scan testbenches change it 1 ns after the edge). The shift and capture
+constraints each hold ``scan_en`` and ``test_mode`` constant, so no faster change of either is timed.
+
+No pattern generation has been run yet, so the stuck-at coverage of the scan test is not known. What
+has been simulated on the final netlist of run ``route-2`` is a shift through every chain and the
+capture of one fault site, bit 17 of the write data of ``u_index0``. Random patterns detect that bit
+stuck at 0 and stuck at 1 within the first seven patterns, through the test-mode read data of the
+macro. The memory test passes on all eight macros and reports a fault placed in one word of
+``u_reuse2``.
 
 TAP sequences
 -------------
@@ -72,5 +114,22 @@ Bits shift least significant first, with ``tms`` high on the last bit of each sh
        bits 9 to 2 are the fail bits of ``u_store_lo``, ``u_store_hi``, ``u_reuse0`` to ``u_reuse3``,
        ``u_index0`` and ``u_index1``, 0 for a pass.
 
-The test takes about 5,140 core cycles (4.6 us at 1.125 GHz) once the block is idle, so a poll every
-microsecond finishes within a few scans.
+The memory test on the final netlist takes the cycles below from the request, which is raised at the
+Update-DR of ``BIST_START``, to the done flag of the memory-test controller. The block was idle, with
+``clk`` at 1.125 GHz and ``tck`` at 25 MHz. The done flag reaches ``BIST_STATUS`` through a two-flop
+synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
+finishes within a few scans.
+
+.. list-table:: Memory test from the request to done (run ``route-2``)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Clock
+     - Cycles
+     - Time
+   * - ``clk``
+     - 5,139
+     - 4.57 us at 1.125 GHz
+   * - ``tck``
+     - 115
+     - 4.6 us at 25 MHz
