@@ -134,6 +134,16 @@ follows repair. Setup is the slow corner's at global route, on estimated wires.
      - +21.5
      - no
    * - O
+     - L with ``u_index0`` against the core's upper edge, its lower edge off the gcell grid
+     - 4 / 1
+     - +7.8
+     - no
+   * - P
+     - L with soft blockages 6 um deep along the index buffers' inner edges
+     - 4 / 4
+     - +16.0
+     - no
+   * - Q
      - K with 12 um lanes, or a density of 0.62, or global-placement padding
      - 3 / 3, 1 / 1, 4 / 2
      - +16.1, +9.1, -40.0
