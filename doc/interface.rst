@@ -408,5 +408,27 @@ Test ports
 
 ``scan_en`` and ``test_mode`` are held low in normal operation. ``scan_en`` opens every clock gate and
 holds the macros idle. ``test_mode`` replaces each macro's read data with a function of its inputs, so
-that scan capture observes the logic in front of the macros. The scan chains, their lengths and the
-test sequences are given in the test note, section Scan chains.
+that scan capture observes the logic in front of the macros. The function is combinational and takes
+the functional write data, address, chip enable and write enable of the same cycle, not the memory
+test's, so that a consumer that registers read data in the cycle after a read captures the pattern of
+the inputs in that cycle. Bit i of the read data is the exclusive-or below.
+
+.. list-table:: Test-mode read data, bit i
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Instances
+     - Width
+     - Read data bit i
+   * - ``u_store_lo``, ``u_store_hi``
+     - 128
+     - wd[i] ^ addr[i mod 8] ^ (we if i is odd, else ce)
+   * - ``u_reuse0`` to ``u_reuse3``
+     - 64
+     - wd[i] ^ addr[i mod 8] ^ (we if i is odd, else ce)
+   * - ``u_index0``, ``u_index1``
+     - 256
+     - wd[i] ^ addr[i mod 6] ^ (we if i is odd, else ce)
+
+Here i counts from bit 0 of each macro's own data, so ``u_store_hi`` bit i is record bit 128 + i. The
+scan chains, their lengths and the test sequences are given in the test note, section Scan chains.

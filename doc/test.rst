@@ -133,3 +133,55 @@ finishes within a few scans.
    * - ``tck``
      - 115
      - 4.6 us at 25 MHz
+
+Notes on the tess_tb testbench
+------------------------------
+
+Test mode at RTL
+~~~~~~~~~~~~~~~~
+
+The RTL has no scan chains, so the testbench checks test mode through the batch port. At the start of
+its ``small`` run, right after the first core reset, it holds ``test_mode`` high with ``scan_en`` low,
+as in a capture cycle, and sends a factor-1 quad of two vertex beats and a factor-1 triangle with
+``ds_ready`` held low, then three lone factor-1 triangles. These patches bypass the patch store and
+read no reuse-cache corner, so only the index fields change. Each field is predicted from the
+test-mode table in the interface page, section Test ports, applied to the triangle's row (its three
+indices and its count in slot 31) with enables low and the address on the bus in the cycle after the
+read: 0 and 1 for the held pair, the second read from ``u_index1``, then 2, 3 and 4 from
+``u_index0``. The checker compares the three slots and ``ds_icount`` and then accounts for the row as
+the patch's own.
+
+The patterns of ``u_store_lo``, ``u_store_hi`` and ``u_reuse0`` to ``u_reuse3`` are not checked at
+RTL. Their read data reaches the ports only through a store fetch or a corner read, and the testbench
+would have to predict each of those cycle by cycle.
+
+Mutants with no catching test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant draw leaves five survivors. The arguments below are read from the RTL, and no
+proof was run.
+
+* Row planner idle flag without ``~cmd.valid``, and connectivity idle flag with ``out_take``
+  inverted. Both flags reach the ports only through ``core_idle``, which gives ``STATUS`` bit 2 and
+  starts a requested memory test. ``core_idle`` also needs ``store_empty``. A held strip command or
+  a group on offer (or just taken) belongs to a patch whose last index row has not left the port, and
+  a store entry retires only several cycles after that, so ``store_empty`` is low in every cycle in
+  which either flag differs.
+* Vertex packer ``mid`` stuck at 0. ``mid`` only gates ``start``, which then also rises on the later
+  groups of an open patch. ``start`` allocates a window slot only when the slot is free, which it is
+  not while its patch is open, and rewrites the slot's handle with ``vx_handle``, which the vertex
+  merge holds constant over a patch's groups. No register takes another value.
+* Ring step condition stuck at 1 for ``hi_b``. The condition differs only when an operation follows
+  one of the same ring, which is a quad's fill ``OP_REUSE`` after the fill wedge's last row, or a
+  triangle's fill ``OP_STITCH``. The stitch uses no ring value, and a reuse with nu at least nv does
+  not read ``hi_b``. With nu below nv the stepped ``hi_b`` changes only the v of the last corner
+  written to a center entry. That reuse is the patch's last operation, ``hi_b`` is loaded again when
+  the next patch is accepted, and each patch writes every center entry whose coordinates it can
+  resend before it reads it. The entry's position, the only field read otherwise, is unchanged.
+* Window floor with bit 0 of the offered group's oldest position inverted. This one is not
+  equivalent, and no test catches it. For full beats the off-by-one never moves the window's
+  threshold. It lets a beat leave one cycle early only for a patch's last vertex beat with an odd
+  vertex count V, held by the window while the lowest unsent position is exactly V - 257 and is set
+  by the group on offer. A search outside the testbench sent every case-file patch of odd V above 256
+  alone under 30 backpressure settings, and about 3,000 random patches under 3, and did not reach
+  that state.
