@@ -17,7 +17,7 @@ tester clock at 100 MHz. To capture, you drop ``scan_en`` for one clock with ``t
 ``scan_en`` opens every clock gate and holds the macros idle, and ``test_mode`` replaces the macros'
 read data with a pattern of their inputs. The TAP is not on the chains.
 
-The final layout of run ``route-2`` has 16,408 scan flip-flops and four lockup latches. Lengths count
+The final layout of run ``route-3`` has 16,408 scan flip-flops and three lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
 clock is low.
 
@@ -30,15 +30,15 @@ clock is low.
      - Lockup latches
    * - 0
      - 683
-     - After flip-flop 67, where the chain passes from ``pclk`` to ``clk``, and after flip-flop 109,
-       between distant branches of the ``clk`` tree
-   * - 3, 6, 9, 12, 15, 18, 21
+     - After flip-flop 62, between distant branches of the ``pclk`` tree, and after flip-flop 67,
+       where the chain passes from ``pclk`` to ``clk``
+   * - 18
+     - 683
+     - After flip-flop 678, between distant branches of the ``clk`` tree
+   * - 3, 6, 9, 12, 15, 21
      - 683
      - None
-   * - 20
-     - 684
-     - After flip-flops 521 and 538, between distant branches of the ``clk`` tree
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 16, 17, 19, 22, 23
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 16, 17, 19, 20, 22, 23
      - 684
      - None
 
@@ -81,10 +81,10 @@ period before the next one (the scan testbenches change it 1 ns after the edge).
 constraints each hold ``scan_en`` and ``test_mode`` constant, so no faster change of either is timed.
 
 No pattern generation has been run yet, so the stuck-at coverage of the scan test is not known. What
-has been simulated on the final netlist of run ``route-2`` is a shift through every chain and the
+has been simulated on the final netlist of run ``route-3`` is a shift through every chain and the
 capture of one fault site, bit 17 of the write data of ``u_index0``. Random patterns detect that bit
-stuck at 0 and stuck at 1 within the first seven patterns, through the test-mode read data of the
-macro. The memory test passes on all eight macros and reports a fault placed in one word of
+stuck at 0 and stuck at 1 within the first 14 patterns (patterns 13 and 14), through the test-mode
+read data of the macro. The memory test passes on all eight macros and reports a fault placed in one word of
 ``u_reuse2``.
 
 TAP sequences
@@ -120,7 +120,7 @@ Update-DR of ``BIST_START``, to the done flag of the memory-test controller. The
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-2``)
+.. list-table:: Memory test from the request to done (run ``route-3``)
    :header-rows: 1
    :widths: 30 30 40
 

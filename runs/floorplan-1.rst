@@ -143,6 +143,11 @@ follows repair. Setup is the slow corner's at global route, on estimated wires.
      - 4 / 4
      - +16.0
      - no
+   * - R
+     - L with the index buffers turned (MY) to face east, toward the output registers, 3 um lanes
+     - 14 / 12
+     - +14.2
+     - no
    * - Q
      - K with 12 um lanes, or a density of 0.62, or global-placement padding
      - 3 / 3, 1 / 1, 4 / 2
@@ -168,6 +173,7 @@ once every overflowing edge still has free tracks (GRT-9010), one track over the
    violation type: Horizontal congestion  capacity:6 usage:7   bbox = (200.0700, 107.1600) - (200.6400, 107.7300)
    violation type: Vertical congestion    capacity:25 usage:26 bbox = (197.7900, 104.3100) - (198.3600, 104.8800)
 
-``floorplan-1-after.png`` is the congestion picture of trial L. What was not tried: turning the index
-buffers to face east, toward the output registers, which would send the shared write data across
-them instead, and a placement of the read multiplexers that follows their data rather than the ports.
+``floorplan-1-after.png`` is the congestion picture of trial L. Turning the index buffers to face
+east (trial R) moved the same crowding to their east edges and corners, where the shared write data
+now arrives. What was not tried: a placement of the read multiplexers and write-data registers that
+follows the banks rather than the ports, for example a fence for them between the index buffers.

@@ -5,7 +5,8 @@ One row per run of the flow that decided something. Slack is the worst setup sla
 in ``func`` (``mbist`` is equal in every run so far), hold at the fast corner, overflow from global
 route, DRC from the router, area as synthesized cell area. From ``route-1`` on, setup and hold slack
 are sign-off's, the worst over all four modes on extracted wires. The record of each run is the page
-of its name. Figures of ``route-1`` that were not kept are marked so.
+of its name. Figures of ``route-1`` that were not kept are marked so, and ``floorplan-1`` gives the
+global-route figures of its kept trial.
 
 .. list-table::
    :header-rows: 1
@@ -45,5 +46,23 @@ of its name. Figures of ``route-1`` that were not kept are marked so.
      - 0
      - +10.2
      - 24 edges
+     - 0
+     - 13,370
+   * - ``floorplan-1``
+     - global route, 1.6:1 die, trials
+     - 97,176
+     - +19.9 (trial L)
+     - 0
+     - +15.0 (trial L)
+     - 2 edges (trial L)
+     - not run
+     - 13,370
+   * - ``route-3``
+     - GDS, 1.6:1 die, whole sign-off
+     - 97,176
+     - +34.7
+     - 0
+     - +10.0
+     - 2 edges
      - 0
      - 13,370

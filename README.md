@@ -13,71 +13,75 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `route-2` (the layout built at commit 25cc38c on the frozen RTL, the whole
-sign-off, `make dft` and the project's own scripts), except where a row names another run. The bench
-figures are from sign-off's bench check on the same commit. Paths through the SRAMs are estimates,
-because the macros have typical timing views only.
+Figures come from run `route-3`: `make signoff SIGNOFF_ARGS="--record -j 6"` on a clean checkout of
+commit a0667ba, which rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
+`make dft` and gave the whole sign-off's verdict below. The bench figures are from that sign-off's
+bench check. Paths through the SRAMs are estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +26.7 ps worst slack, all four modes | sign-off `slack` |
-| Hold at FF | 8 ps uncertainty | +10.2 ps worst slack, all four modes | sign-off `slack` |
+| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +34.7 ps worst slack, all four modes | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +10.0 ps worst slack, all four modes | sign-off `slack` |
 | APB and TCK | 200 MHz and 25 MHz, asynchronous | met, crossings bounded by one core period | sign-off `slack`, `crossings` |
 | Port budgets | patch 355 ps, batch 445 ps, APB 45%, TAP and scan 40% | met | sign-off `slack` |
-| Slew, capacitance, fanout | Liberty limits | met | sign-off `electrical` |
+| Slew, capacitance, fanout | Liberty limits, 60 ps at every output | met | sign-off `electrical` |
 | First batch after acceptance | at most 24 cycles | 18 cycles | bench `workload` |
 | Quad, integer, factor 16, generation | 37 cycles | 37 cycles | bench `workload` |
 | Quad, integer, factor 16, output | about 48 cycles | 48 cycles | bench `workload` |
-| Size | about 50,000 instances | 97,176 cells synthesized, 109,461 placed without taps and fill | synthesis, `make check-implementation` |
-| Vt mix | SLVT at most 32% of cells | 14.3% | `make check-implementation` |
-| Outline | rectangle 1.6:1, 56% utilization | die 248.83 x 157.14 um (core 244.51 x 152.82), 55.55% | `make check-implementation` |
+| Size | about 50,000 instances | 97,176 cells synthesized, 109,640 placed without taps and fill | synthesis, `make check-implementation` |
+| Vt mix | SLVT at most 32% of cells | 10.8% | `make check-implementation` |
+| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization | die 249.696 x 156.060 um (1.6000:1, 38,968 um²), 55.88% | `make check-implementation`, sign-off `goals` |
 | Pin sides and macros | patch west, batch east, APB, TAP and scan south | as planned, macros R0 or MY | `make check-implementation` |
 | Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Scan | 24 chains within one flop | 683 to 684 flip-flops, 4 lockup latches | `make scan-chains` |
+| Global route | no overflow | 2 gcell edges over by one track each (24 in `route-2`) | `make grt`, runs/floorplan-1.rst |
+| Scan | 24 chains within one flop | 683 to 684 flip-flops, 3 lockup latches | `make scan-chains` |
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
-| BIST through the TAP on the final netlist | March, all eight macros | passes, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
+| BIST through the TAP on the final netlist | March, all eight macros | passes in 5,139 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 1.03%, VSS 1.12% at 55.1 mW (TT, sustained maximum-factor section), 1.41 W/mm² over the die | sign-off `ir`, second whole run |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 1.02%, VSS 1.03% at 55.0 mW (TT, sustained maximum-factor section), 1.41 W/mm² over the die; 1.28% at 1.25 times that power | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
-| Clock trees | no target set | `clk` 233 to 276 ps, skew 42.9 ps; `pclk` 102 to 113 ps; `tck` 82 to 88 ps | `make clock-report` |
+| Hand-off views | read back by the integrating level | pass at SS and FF | `make handoff-check`, `make check-abstract` |
+| Clock trees | no target set | `clk` 230 to 264 ps, skew 34.0 ps; `pclk` 106 to 121 ps; `tck` 81 to 87 ps | `make clock-report` |
 
 ## Status
 
-The RTL is frozen at commit 6fdb394, with the outline that 56% utilization gives for its netlist:
-a die of 248.83 x 157.14 um (39,101 um²) around a core of 244.51 x 152.82 um, 566 rows of 4,528
-sites. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 6fdb394, and later commits changed no RTL. The outline is derived by the
+floorplan script from the frozen netlist: the die is 1.6:1 and within the specification's area of
+39,102 um², 562 rows of 4,544 sites inside a 2.16 um margin.
 
-The block is signed off. `make signoff SIGNOFF_ARGS="--record -j 6"` at commit 25cc38c (run
-`route-2`) rebuilt it from synthesis to GDS, passed the project's own production-test and
-implementation checks (`make dft`), and the whole sign-off gave SIGNOFF PASS. That run took the power
-from the entire workload run. The sign-off configuration now takes it from the sustained
-maximum-factor section, where the specification's drop limit is defined, and a second whole
-`signoff run --record -j 6` on the same layout at commit bb50948 gave SIGNOFF PASS again (28 checks
-passed, 55.1 mW). `runs/signoff.csv` holds that run's figures.
+The block is signed off on the 1.6:1 outline. Run `route-3`, `make signoff SIGNOFF_ARGS="--record -j 6"`
+on a clean checkout of commit a0667ba with an empty build folder (8 layout threads, 2 h 39 min, 35.7 GB
+peak), rebuilt it from synthesis to GDS, passed `make dft` and gave SIGNOFF PASS (27 checks passed;
+lock, frozen, antenna, rebuilt, levels, faults and record not applicable). `runs/signoff.csv` holds its
+figures. Release 1.0, the release run and its `--release` sign-off, has not been made yet.
 
 Closed: the RTL, bench, coverage and mutants, the layout to GDS in every mode at both corners,
 production test on the final netlist (scan shift through all 24 chains, memory test through the TAP,
-four-state reset, capture of a macro's write data), the hand-off views and the implementation
-figures in the table above.
+four-state reset, capture of a macro's write data), the hand-off views and their read-back, and the
+implementation figures in the table above.
 
-Open, and listed here because no check fails on them:
+Open, and listed here because no sign-off check fails on them:
 
+- Global route overflow. Two gcell edges at the lower west corner of `u_index0` stay one track over
+  the adjusted capacity, where the index buffers' read and shared write-data wires turn (run record
+  `floorplan-1`). Detailed routing leaves no marker there.
 - Size. The netlist is 97,176 cells against the estimate of 50,000 (within sign-off's ceiling of
   150,000). The walk core alone is about 50,000 cells, and each register bit costs about three cells
   in this library. The run record `trial-1` gives the breakdown.
 - Factor-1 patches are accepted once every 6.93 cycles (bench figure `small_patch_cycles`), because
   the factor unit takes six cycles a patch. The plan's review (case 12) expected a bypass to reach
   one every two cycles. No target of the specification is set on this rate.
-- Mutants. The check passes with 26 of 30 mutants caught in the whole draw and 18 of 20 in the
-  control draw, which leaves no margin. Six survive without a test that catches them: a stuck
-  term in the row planner's idle flag (0), an off-by-one of the dispatch window's walk floor (2), the
-  test-mode read pattern of `u_index1` (3), the vertex packer's mid-beat flag (8), the connectivity
-  unit's idle flag (99) and a ring comparison in the row planner (107). The RTL bench never runs test
-  mode, and the window's floor is not driven to its exact boundary from the walk side.
+- Mutants. The check passes with 27 of 30 mutants caught in the whole draw and 18 of 20 in the
+  control draw. The off-by-one of the dispatch window's walk floor (mutant 2) survives without a test
+  that reaches it. Four others (the row planner's and the connectivity unit's idle flags, the vertex
+  packer's mid-beat flag, a ring comparison in the row planner) are argued equivalent from the RTL in
+  the test note, with no proof run.
+- Test mode at RTL. The bench checks the test-mode read pattern of the two index buffers only; the
+  patterns of the patch store and the reuse cache are not checked at RTL.
 - Production test. One fault site is simulated in capture (write-data bit 17 of `u_index0`). No
   pattern generation has been run, so the stuck-at coverage of the scan patterns is not measured.
 - Every figure through the SRAMs is an estimate, because their timing views are typical only and
-  their power is what their Liberty states. Hold slack is +10.2 ps, and an integrating level should
+  their power is what their Liberty states. Hold slack is +10.0 ps, and an integrating level should
   expect a few picoseconds less in flat timing.
 
 ## Documents
@@ -103,9 +107,14 @@ netlist with the RTL, the floorplan check and sign-off's early check. It takes a
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
 the hand-off views (`make handoff`: LEF, Liberty and SPEF by corner, netlist, SDC by mode), runs the
 production-test and implementation checks on the final netlist (`make dft`) and then the whole
-sign-off (about an hour, up to 35 GB). Set `CPUS` and `THREADS` to pin the layout's cores. A layout
-repeats exactly at a fixed thread count, and every run above used `THREADS=8`. `make picture` draws
-`doc/layout.png` from the final GDS.
+sign-off (about two hours, up to 35 GB). Set `CPUS` and `THREADS` to pin the layout's cores. A layout
+repeats exactly, and every run above used `THREADS=8`.
+
+On a finished layout, `make handoff-check` reads the hand-off views back as the integrating level does,
+`make picture` draws `doc/layout.png` (placement by unit), `make congestion-picture` maps the global
+route's demand, `make hold-buffers` counts hold buffers by cause, and, after the whole sign-off,
+`make integration-figures` prints the figures of the integration notes and `scripts/worst_paths.py`
+lists the worst endpoints of each mode and corner.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools that
 [tools/README.rst](tools/README.rst) lists, with the ASAP7 platform of OpenROAD-flow-scripts in
