@@ -154,6 +154,23 @@ follows repair. Setup is the slow corner's at global route, on estimated wires.
      - +16.1, +9.1, -40.0
      - no
 
+   * - S
+     - L with ``u_index1`` mirrored about its x axis (MX), so that its read bank faces the middle
+     - 34 / 30
+     - +17.2
+     - no
+   * - T
+     - L with a region (x 176 to 197.9 um, y 60 to 95 um) for the 768 cells that load the index
+       buffers' read data or drive their write data
+     - 7 / 6
+     - +17.6
+     - no
+   * - U
+     - T with M4 held back by 0.05
+     - 8 / 8
+     - +19.7
+     - no
+
 In trial L, ``place_macro`` had moved trial K's index buffers by 18 and 36 nm onto the M4 grid, off
 the gcell lines, so the script now puts their horizontal edges where both grids meet (every 4.56 um),
 which leaves ``u_index1`` 1.2 um above the core's lower edge and ``u_index0`` 2.2 um below its upper
@@ -175,5 +192,25 @@ once every overflowing edge still has free tracks (GRT-9010), one track over the
 
 ``floorplan-1-after.png`` is the congestion picture of trial L. Turning the index buffers to face
 east (trial R) moved the same crowding to their east edges and corners, where the shared write data
-now arrives. What was not tried: a placement of the read multiplexers and write-data registers that
-follows the banks rather than the ports, for example a fence for them between the index buffers.
+now arrives. Trials S to U were run later, from the same netlist, each to global routing on three threads.
+
+- Where the cells sit. In trial L, the 531 cells that load the two buffers' read data and the 256
+  that drive their shared write data lie between the index buffers, at x 193 to 221 um and y 70 to
+  103 um, three quarters of them under ``u_index0`` east of its pin edge (x 198.93 um). The wires
+  from ``u_index0``'s read bank and to its write bank therefore leave the pin edge westward and all
+  turn south round its lower west corner. An M5 strap pair at x 196.86 um and an M7 pair at x 197.56
+  to 199.19 um pass that corner, which is why its edges hold 17 and 25 tracks where the next columns
+  hold 27.
+- Trial S mirrored ``u_index1`` so that its read bank faces the middle. The M6 edges along its whole
+  pin edge then overflowed (30 edges), and setup before repair fell to -57 ps; no better.
+- Trial T kept those 768 cells in a region west of the lanes, between the buffers. The corner of
+  ``u_index0`` was then clear, but the placement moved the logic that drives the east-edge ports
+  behind ``u_index1`` into the rows of its write-data bank (x 182 to 188 um, y 25 to 32 um). Those
+  port wires cross ``u_index1`` on M6, the only layer that runs east over it, in the rows where the
+  bank's pin access already uses M6, and six M6 edges on its pin edge overflowed by one track.
+- Trial U held back less of M4 in trial T; the M6 edges stayed over (8), so the M4 adjustment is
+  not what limits them.
+
+The next thing to try is to keep the drivers of the ports behind each index buffer out of the rows
+of that buffer's banks (as the pin script already keeps the ports themselves), together with trial T's
+region; no trial has reached zero overflow, and the final layout stays at trial L.
