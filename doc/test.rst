@@ -170,11 +170,12 @@ two wrong patterns, each made in a copy of the RTL: the reuse cache with the ena
 (``window`` run, first miss at ``u_reuse1`` bit 0) and the store with the address index moved by one
 (``small`` and ``window`` runs).
 
-Mutants with no catching test
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants argued equivalent
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's mutant draw leaves five survivors. The arguments below are read from the RTL, and no
-proof was run.
+The sign-off's mutant draw left five survivors in run ``route-3``. The window run now catches one of
+them, the window floor (below). The other four are argued equivalent from the RTL, and no proof was
+run.
 
 * Row planner idle flag without ``~cmd.valid``, and connectivity idle flag with ``out_take``
   inverted. Both flags reach the ports only through ``core_idle``, which gives ``STATUS`` bit 2 and
@@ -193,10 +194,19 @@ proof was run.
   written to a center entry. That reuse is the patch's last operation, ``hi_b`` is loaded again when
   the next patch is accepted, and each patch writes every center entry whose coordinates it can
   resend before it reads it. The entry's position, the only field read otherwise, is unchanged.
-* Window floor with bit 0 of the offered group's oldest position inverted. This one is not
-  equivalent, and no test catches it. For full beats the off-by-one never moves the window's
-  threshold. It lets a beat leave one cycle early only for a patch's last vertex beat with an odd
-  vertex count V, held by the window while the lowest unsent position is exactly V - 257 and is set
-  by the group on offer. A search outside the testbench sent every case-file patch of odd V above 256
-  alone under 30 backpressure settings, and about 3,000 random patches under 3, and did not reach
-  that state.
+
+Window floor caught by a directed test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts bit 0 of the second patch slot's floor, the smaller of the walk core's term and
+the offered group's term. The window run catches it with two integer quads of 257 vertices (edge
+factors 8, 8, 32 and 64 with inside factors 3 and 49, and 1, 1, 64 and 64 with 3 and 43), each sent
+alone twice so that one copy takes each dispatch window. In both, the first strip of wedge 3 names
+corner 0 at position 0, which lies fewer than 112 positions behind and is not resent, and the fill
+walks its first side again, so position 256 is the last vertex and the only one in its beat. That beat
+may leave only after the row that holds the strip's last triangles. While it waits, the floor of 0
+comes from the walk core, because the rows already formed name positions of 97 and up. With the bit
+inverted the floor reads 1, the beat leaves first, and the checker reports an index that names
+position 0 outside the last 256 of the 257 vertices sent (``tag 9 index 622 names position 0``). The
+test passes on the RTL and fails on the mutant in both simulators; the sign-off's mutant check has not
+yet been run with it.

@@ -274,6 +274,9 @@ def window():
              Case([64.0, 64.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, INTEGER), uniform(TRIANGLE, FRAC_ODD, 40.0),
              uniform(QUAD, INTEGER, 1.0), uniform(QUAD, INTEGER, 10.0), uniform(QUAD, INTEGER, 10.0)]
     cases.add('large and small patches mixed', 64, mixed)
+    corner = [Case([8.0, 8.0, 32.0, 64.0], [3.0, 49.0], QUAD, INTEGER),
+              Case([1.0, 1.0, 64.0, 64.0], [3.0, 43.0], QUAD, INTEGER)]
+    cases.add('quads of 257 vertices whose wedge 3 strip names position 0', 64, corner)
     return cases
 
 
