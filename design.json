@@ -77,7 +77,6 @@
       "tb/tb_batch_checker.sv",
       "tb/tb_apb_master.sv",
       "tb/tb_tap_master.sv",
-      "tb/tb_pattern_check.sv",
       "tb/tess_tb.sv"
     ],
     "inc": [],

@@ -151,24 +151,11 @@ read: 0 and 1 for the held pair, the second read from ``u_index1``, then 2, 3 an
 ``u_index0``. The checker compares the three slots and ``ds_icount`` and then accounts for the row as
 the patch's own.
 
-The read data of ``u_store_lo``, ``u_store_hi`` and ``u_reuse0`` to ``u_reuse3`` reaches the ports only
-through a store fetch or a corner read, which the testbench cannot predict cycle by cycle. Every
-wrapper therefore has a check of its own, bound to the wrapper module in the testbench: whenever
-``test_mode`` is high, it compares the wrapper's read data at each falling edge of ``clk`` with the
-test-mode table applied to the wrapper's write data, address, chip enable and write enable, and it
-counts the reads and writes it has compared. At the end of its ``window`` run, the testbench sends
-the quad-16 stream in test mode with backpressure for 1,500 cycles, counts the beats without comparing
-them (their fields then come from patterns, not patches), and resets the core. The run fails unless
-each wrapper has compared at least one read and one write. In sign-off's bench check of the commit
-that added these checks, the store halves compared 4 reads and 8 writes each, the reuse-cache banks
-269 to 312 reads and 48 to 69 writes, and the index buffers over 700 reads and 480 writes.
-
-The bound checks exist only at RTL. The netlists have no wrapper modules, so in gate-level runs the
-binds attach nothing and test mode is observed by scan capture alone. The test-mode traffic itself
-still runs there. The check was seen to fail on
-two wrong patterns, each made in a copy of the RTL: the reuse cache with the enable terms swapped
-(``window`` run, first miss at ``u_reuse1`` bit 0) and the store with the address index moved by one
-(``small`` and ``window`` runs).
+The patterns of ``u_store_lo``, ``u_store_hi`` and ``u_reuse0`` to ``u_reuse3`` are not checked at
+RTL. Their read data reaches the ports only through a store fetch or a corner read, and the testbench
+would have to predict each of those cycle by cycle. A check bound to the wrappers themselves would
+compare them directly, but the sign-off's design check fails a testbench that reaches inside the
+design, and it failed such a check when one was tried.
 
 Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
