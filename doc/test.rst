@@ -161,8 +161,8 @@ Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's mutant draw left five survivors in run ``route-3``. The window run now catches one of
-them, the window floor (below). The other four are argued equivalent from the RTL, and no proof was
-run.
+them, the window floor (below). The other four (0, 8, 99 and 107 in the draw) are argued equivalent
+from the RTL, and no proof was run.
 
 * Row planner idle flag without ``~cmd.valid``, and connectivity idle flag with ``out_take``
   inverted. Both flags reach the ports only through ``core_idle``, which gives ``STATUS`` bit 2 and
@@ -195,5 +195,6 @@ may leave only after the row that holds the strip's last triangles. While it wai
 comes from the walk core, because the rows already formed name positions of 97 and up. With the bit
 inverted the floor reads 1, the beat leaves first, and the checker reports an index that names
 position 0 outside the last 256 of the 257 vertices sent (``tag 9 index 622 names position 0``). The
-test passes on the RTL and fails on the mutant in both simulators; the sign-off's mutant check has not
-yet been run with it.
+test passes on the RTL and fails on the mutant in both simulators. With it, the sign-off's mutant
+check caught 28 of the 30 mutants of the whole draw and 18 of the 20 of the control draw (CI run on
+commit baec630), and the four survivors left are those argued equivalent above.
