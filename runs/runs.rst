@@ -66,3 +66,12 @@ global-route figures of its kept trial.
      - 2 edges
      - 0
      - 13,370
+   * - ``release-1``
+     - release 1.0 (bba042c), whole sign-off and ``--release``
+     - 97,176
+     - +34.7
+     - 0
+     - +10.0
+     - 2 edges
+     - 0
+     - 13,370

@@ -13,10 +13,12 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `route-3`: `make signoff SIGNOFF_ARGS="--record -j 6"` on a clean checkout of
-commit a0667ba, which rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
-`make dft` and gave the whole sign-off's verdict below. The bench figures are from that sign-off's
-bench check. Paths through the SRAMs are estimates, because the macros have typical timing views only.
+Figures come from run `release-1`, the release run of release 1.0 (commit bba042c): on a clean
+checkout with an empty build folder, `make signoff SIGNOFF_ARGS="-j 6"` rebuilt the block from
+synthesis to GDS, wrote the hand-off views, passed `make dft` and gave SIGNOFF PASS, and
+`signoff run signoff/tess_expander.toml --release` then passed on the same build. The layout is that of
+run `route-3`, repeated exactly. The bench figures are from the sign-off's bench check. Paths through
+the SRAMs are estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -49,35 +51,44 @@ The RTL is frozen at commit 6fdb394, and later commits changed no RTL. The outli
 floorplan script from the frozen netlist: the die is 1.6:1 and within the specification's area of
 39,102 um², 562 rows of 4,544 sites inside a 2.16 um margin.
 
-The block is signed off on the 1.6:1 outline. Run `route-3`, `make signoff SIGNOFF_ARGS="--record -j 6"`
-on a clean checkout of commit a0667ba with an empty build folder (8 layout threads, 2 h 39 min, 35.7 GB
-peak), rebuilt it from synthesis to GDS, passed `make dft` and gave SIGNOFF PASS (27 checks passed;
-lock, frozen, antenna, rebuilt, levels, faults and record not applicable). `runs/signoff.csv` holds its
-figures. Release 1.0, the release run and its `--release` sign-off, has not been made yet.
+Release 1.0 is commit bba042c. Its release run, `release-1` (run record `runs/release-1.rst`), took
+two steps on a clean checkout with an empty build folder and 8 layout threads: `make signoff` (2 h 31
+min, `dft: passed`, SIGNOFF PASS with 29 checks passed and frozen, antenna, rebuilt, levels and
+faults not applicable), then `signoff run signoff/tess_expander.toml --release` on the same build
+(2 h 9 min, 37.4 GB in the sign-off's own process, SIGNOFF PASS with the same 29). `runs/signoff.csv`
+holds the figures of this layout, and the record check found all of them again.
 
-Closed: the RTL, bench, coverage and mutants, the layout to GDS in every mode at both corners,
-production test on the final netlist (scan shift through all 24 chains, memory test through the TAP,
-four-state reset, capture of a macro's write data), the hand-off views and their read-back, and the
-implementation figures in the table above.
+Commits after release 1.0 change no RTL, constraint or layout script. They add bench tests (the
+window run now catches the window-floor mutant), floorplan trials and run records, so the release's
+layout and figures stand for them too.
+
+Closed: release 1.0 and its release run, the RTL, bench, coverage and mutants, the layout to GDS in
+every mode at both corners, production test on the final netlist (scan shift through all 24 chains,
+memory test through the TAP, four-state reset, capture of a macro's write data), the hand-off views and
+their read-back, and the implementation figures in the table above.
 
 Open, and listed here because no sign-off check fails on them:
 
 - Global route overflow. Two gcell edges at the lower west corner of `u_index0` stay one track over
   the adjusted capacity, where the index buffers' read and shared write-data wires turn (run record
-  `floorplan-1`). Detailed routing leaves no marker there.
+  `floorplan-1`). Detailed routing leaves no marker there. Of the later trials, a region for the
+  cells on those buses cleared the corner but moved six edges to `u_index1`'s write-data bank, where
+  east-edge port wires cross the macro on M6.
 - Size. The netlist is 97,176 cells against the estimate of 50,000 (within sign-off's ceiling of
   150,000). The walk core alone is about 50,000 cells, and each register bit costs about three cells
   in this library. The run record `trial-1` gives the breakdown.
 - Factor-1 patches are accepted once every 6.93 cycles (bench figure `small_patch_cycles`), because
   the factor unit takes six cycles a patch. The plan's review (case 12) expected a bypass to reach
   one every two cycles. No target of the specification is set on this rate.
-- Mutants. The check passes with 27 of 30 mutants caught in the whole draw and 18 of 20 in the
-  control draw. The off-by-one of the dispatch window's walk floor (mutant 2) survives without a test
-  that reaches it. Four others (the row planner's and the connectivity unit's idle flags, the vertex
-  packer's mid-beat flag, a ring comparison in the row planner) are argued equivalent from the RTL in
-  the test note, with no proof run.
+- Mutants. In release 1.0 the check passes with 27 of 30 mutants caught in the whole draw and 18 of 20
+  in the control draw. Since then the window run catches the off-by-one of the dispatch window's walk
+  floor (mutant 2), and the check catches 28 of 30. Four survivors remain (the row planner's and the
+  connectivity unit's idle flags, the vertex packer's mid-beat flag, a ring comparison in the row
+  planner); they are argued equivalent from the RTL in the test note, with no proof run.
 - Test mode at RTL. The bench checks the test-mode read pattern of the two index buffers only; the
-  patterns of the patch store and the reuse cache are not checked at RTL.
+  patterns of the patch store and the reuse cache are not checked at RTL. A check bound to the
+  wrappers is no way out, because sign-off's design check fails a bench that reaches inside the
+  design.
 - Production test. One fault site is simulated in capture (write-data bit 17 of `u_index0`). No
   pattern generation has been run, so the stuck-at coverage of the scan patterns is not measured.
 - Every figure through the SRAMs is an estimate, because their timing views are typical only and
@@ -106,8 +117,8 @@ netlist with the RTL, the floorplan check and sign-off's early check. It takes a
 
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
 the hand-off views (`make handoff`: LEF, Liberty and SPEF by corner, netlist, SDC by mode), runs the
-production-test and implementation checks on the final netlist (`make dft`) and then the whole
-sign-off (about two hours, up to 35 GB). Set `CPUS` and `THREADS` to pin the layout's cores. A layout
+production-test and implementation checks on the final netlist (`make dft`) and then the whole sign-off
+(about two and a half hours, up to 38 GB). Set `CPUS` and `THREADS` to pin the layout's cores. A layout
 repeats exactly, and every run above used `THREADS=8`.
 
 On a finished layout, `make handoff-check` reads the hand-off views back as the integrating level does,
