@@ -72,3 +72,7 @@ The release report carries ``"release": true`` and the verdict PASS. Nothing is 
 has no pending list. Unchecked, as in ``route-3``: DRC sampled 80 of the die's 400 windows in each
 step, ASAP7 has no LVS deck (LVS traced wiring only), and global routing left two edges one track over
 its adjusted capacity, which detailed routing cleared.
+
+After both steps, ``make handoff-check`` read the release's hand-off views back at the slow and the
+fast corner and passed, and ``make check-abstract`` held the LEF abstract's size to the die
+(249.696 x 156.060 um, 1.6000:1) and passed.
