@@ -259,7 +259,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff_ci
 
 # Everything that CI runs, in the order that fails soonest
-ci: model ci-signoff ci-flow equiv signoff-early
+ci: model wrapper-test wrapper-test-bad ci-signoff ci-flow equiv signoff-early
 	@echo "ci: passed"
 
 # Production test and the implementation figures that sign-off does not measure
@@ -377,6 +377,33 @@ reset-x-bad: $(DFT_DIR)/rtl_cells.v tb/reset_x_tb.sv
 	@! cmp -s rtl/jtag_tap.sv $(DFT_DIR)/bad_rtl/jtag_tap.sv
 	$(EXPECT_FAIL) 'FAIL tdo unknown' 'RESET X FAIL' -- \
 	  $(DFT_PIN) $(SIMULATE_RTL) reset_x_tb $(filter-out rtl/jtag_tap.sv,$(RTL_FILES)) $(DFT_DIR)/bad_rtl/jtag_tap.sv $(RESET_X_BENCH)
+
+# Check each macro wrapper on its own, in test mode and with test mode low
+WRAPPER_DIR ?= build/wrapper
+WRAPPER_RTL = rtl/sram_patch.sv rtl/sram_reuse.sv rtl/sram_index.sv
+WRAPPER_BENCH = rtl/clock_gate.sv $(MACRO_MODELS) $(WRAPPER_DIR)/rtl_cells.v $(SIM_FILE_LIST) $(WRAPPER_DIR)/rtl_cells.v.f \
+  tb/sram_wrapper_tb.sv
+
+.PHONY: wrapper-test wrapper-test-bad
+
+$(WRAPPER_DIR)/rtl_cells.v: rtl/clock_gate.sv scripts/cell_models.py
+	@mkdir -p $(WRAPPER_DIR)
+	python3 scripts/cell_models.py rtl/clock_gate.sv -o $@
+
+wrapper-test: $(WRAPPER_DIR)/rtl_cells.v tb/sram_wrapper_tb.sv
+	$(DFT_PIN) $(SIMULATE_RTL) sram_wrapper_tb $(WRAPPER_RTL) $(WRAPPER_BENCH) > $(WRAPPER_DIR)/wrapper_test.log 2>&1 \
+	  || (tail -30 $(WRAPPER_DIR)/wrapper_test.log; exit 1)
+	@grep -E 'sram_wrapper_tb|FAIL|WRAPPER TEST' $(WRAPPER_DIR)/wrapper_test.log
+	@tail -1 $(WRAPPER_DIR)/wrapper_test.log | grep -q 'WRAPPER TEST PASS'
+
+# Swap the enable terms of the reuse-cache pattern, which the testbench must catch
+wrapper-test-bad: $(WRAPPER_DIR)/rtl_cells.v tb/sram_wrapper_tb.sv
+	@mkdir -p $(WRAPPER_DIR)/bad_rtl
+	sed 's/? we : ce)/? ce : we)/' rtl/sram_reuse.sv > $(WRAPPER_DIR)/bad_rtl/sram_reuse.sv
+	@! cmp -s rtl/sram_reuse.sv $(WRAPPER_DIR)/bad_rtl/sram_reuse.sv
+	$(EXPECT_FAIL) 'FAIL sram_reuse test mode' 'WRAPPER TEST FAIL' -- \
+	  $(DFT_PIN) $(SIMULATE_RTL) sram_wrapper_tb $(filter-out rtl/sram_reuse.sv,$(WRAPPER_RTL)) $(WRAPPER_DIR)/bad_rtl/sram_reuse.sv \
+	  $(WRAPPER_BENCH)
 
 # Report the clock trees by mode
 $(DFT_RUN)/clock_%.txt: dft-layout flow/clock_report.tcl

@@ -151,11 +151,25 @@ read: 0 and 1 for the held pair, the second read from ``u_index1``, then 2, 3 an
 ``u_index0``. The checker compares the three slots and ``ds_icount`` and then accounts for the row as
 the patch's own.
 
-The patterns of ``u_store_lo``, ``u_store_hi`` and ``u_reuse0`` to ``u_reuse3`` are not checked at
-RTL. Their read data reaches the ports only through a store fetch or a corner read, and the testbench
-would have to predict each of those cycle by cycle. A check bound to the wrappers themselves would
-compare them directly, but the sign-off's design check fails a testbench that reaches inside the
-design, and it failed such a check when one was tried.
+The wrapper modules themselves are checked by a unit testbench, ``sram_wrapper_tb``, which you run
+with ``make wrapper-test``. It instantiates ``sram_patch``, ``sram_reuse`` and ``sram_index`` on their
+own with the macro models of ``tb/models``. Each is driven for 4,000 cycles in test mode with random
+functional and memory-test inputs, ``bist_sel`` and ``scan_en``, and every bit of its read data is
+compared with the test-mode table in the interface page, section Test ports, once after the inputs
+settle and once after the clock edge. With ``test_mode`` low, the testbench writes 32 words from the
+functional side, overwrites them from the memory-test side and reads them back from both sides, and
+the read data must match the macro model, which returns the old word on a write. The run makes 8,096
+comparisons per wrapper and takes under a second. ``make wrapper-test-bad`` runs the same testbench on
+a copy of ``sram_reuse`` with the two enable terms of the pattern swapped, and it must fail. It does,
+with 3,942 comparisons failing, all in the reuse cache's test mode.
+
+Note that the unit testbench checks the modules, not how ``tess_expander`` connects the inputs of each
+instance. The scan capture on the final netlist checks one site of that wiring, write-data bit 17 of
+``u_index0``. The tess_tb testbench still checks only the index buffers' pattern through the ports,
+because the read data of ``u_store_lo``, ``u_store_hi`` and ``u_reuse0`` to ``u_reuse3`` reaches the
+ports only through store fetches and corner reads, which it would have to predict cycle by cycle. A
+check bound to the wrappers inside the design would compare every instance, but the sign-off's design
+check fails a testbench that reaches inside the design, and it failed such a check when one was tried.
 
 Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~

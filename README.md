@@ -85,10 +85,12 @@ Open, and listed here because no sign-off check fails on them:
   floor (mutant 2), and the check catches 28 of 30. Four survivors remain (the row planner's and the
   connectivity unit's idle flags, the vertex packer's mid-beat flag, a ring comparison in the row
   planner); they are argued equivalent from the RTL in the test note, with no proof run.
-- Test mode at RTL. The bench checks the test-mode read pattern of the two index buffers only; the
-  patterns of the patch store and the reuse cache are not checked at RTL. A check bound to the
-  wrappers is no way out, because sign-off's design check fails a bench that reaches inside the
-  design.
+- Test mode at RTL. A unit testbench (`make wrapper-test`) checks the test-mode read data of each
+  wrapper module on its own against the interface table, and the top-level bench checks the two index
+  buffers' pattern through the ports. How the top level connects the inputs of the store and
+  reuse-cache instances is checked at RTL by neither, because their read data reaches the ports only
+  through store fetches and corner reads, and sign-off's design check fails a bench that reaches
+  inside the design.
 - Production test. One fault site is simulated in capture (write-data bit 17 of `u_index0`). No
   pattern generation has been run, so the stuck-at coverage of the scan patterns is not measured.
 - Every figure through the SRAMs is an estimate, because their timing views are typical only and
