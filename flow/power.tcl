@@ -32,7 +32,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+
+# Keep the M7 pairs off the index buffers' lanes
+# Every read and write wire of the index buffers turns round their inner corners
+# in the last columns of the lanes, and an M7 pair there held those columns one
+# track short in global routing. Each pair now starts 70 nm inside the buffers'
+# shared pin edge, past the 36 nm pin shapes, so the pair lies over the macro
+# and the one before it at the lane's far side.
+set m7_pitch 10.8
+set index_edge [expr {[[[$block findInst u_index0.u_macro] getBBox] xMin] / double($dbu)}]
+set m7_offset [expr {fmod($index_edge + 0.07 - $core_x, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
