@@ -3,7 +3,7 @@ Integration notes
 
 The expander is hardened once and placed eight times in the geometry engine, one copy beside each
 hull-shader stage. This page tells you what a copy needs from the engine around it. The ports and
-their behaviour are on the interface page. The layout's figures on this page are from run ``route-3``
+their behaviour are on the interface page. The layout's figures on this page are from run ``route-4``
 and its whole sign-off, and ``make integration-figures`` prints them again from any later layout.
 
 Clocks and resets
@@ -49,7 +49,7 @@ to the registers, a table against the transition at the pin. The figures below a
 at a transition of 20 ps. They leave out the board-side driver, like the rest of the views, so a timing
 run that keeps the driver reports latencies longer by its delay.
 
-.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-3``)
+.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-4``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -59,20 +59,20 @@ run that keeps the driver reports latencies longer by its delay.
      - FF minimum (ps)
      - FF maximum (ps)
    * - ``clk``
-     - 219.9
-     - 254.3
-     - 134.6
-     - 163.3
+     - 212.0
+     - 247.5
+     - 130.9
+     - 158.2
    * - ``pclk``
-     - 87.7
-     - 104.0
-     - 55.8
-     - 67.6
+     - 87.9
+     - 105.3
+     - 57.1
+     - 69.6
    * - ``tck``
-     - 52.3
-     - 61.8
-     - 34.5
-     - 40.6
+     - 52.6
+     - 62.2
+     - 35.2
+     - 40.8
 
 Physical
 --------
@@ -90,7 +90,7 @@ block's origin (the lower-left corner of the abstract). Each bump is a 16 x 16 u
 point, over M9 straps of its own net. The layout flow writes the points to ``bumps.csv`` in its build
 folder.
 
-.. list-table:: Net of each bump by its centre, in um from the block's origin (run ``route-3``)
+.. list-table:: Net of each bump by its centre, in um from the block's origin (run ``route-4``)
    :header-rows: 1
    :stub-columns: 1
    :widths: 20 16 16 16 16 16
@@ -122,11 +122,11 @@ folder.
 
 The static drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the power of the sustained
 maximum-factor workload, and the drops of the block's grid and of yours add. Sign-off's drop analysis
-ran at the workload window's own power, 55.03 mW (run ``route-3``). A static drop is linear in the load
-currents, so the block's drop at 1.25 times that power (68.79 mW) is 1.25 times the measured drop. The
+ran at the workload window's own power, 55.18 mW (run ``route-4``). A static drop is linear in the load
+currents, so the block's drop at 1.25 times that power (68.98 mW) is 1.25 times the measured drop. The
 rest of the limit is left to your grid, from the supply to each bump.
 
-.. list-table:: Static drop on each rail (run ``route-3``)
+.. list-table:: Static drop on each rail (run ``route-4``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -135,13 +135,13 @@ rest of the limit is left to your grid, from the supply to each bump.
      - Block at 1.25 times that power
      - Left to the engine's grid
    * - VDD
-     - 7.16 mV (1.02%)
-     - 8.95 mV (1.28%)
-     - 12.05 mV (1.72%)
+     - 7.53 mV (1.08%)
+     - 9.41 mV (1.34%)
+     - 11.59 mV (1.66%)
    * - VSS
-     - 7.19 mV (1.03%)
-     - 8.98 mV (1.28%)
-     - 12.01 mV (1.72%)
+     - 7.63 mV (1.09%)
+     - 9.54 mV (1.36%)
+     - 11.46 mV (1.64%)
 
 Power
 -----
@@ -152,7 +152,7 @@ check simulated on the final netlist over that window, and sign-off's extracted 
 figure is an estimate, because the macros have a typical view only and their power is what that view
 states, so the total is an estimate too.
 
-.. list-table:: Power over the workload window (run ``route-3``)
+.. list-table:: Power over the workload window (run ``route-4``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -161,28 +161,28 @@ states, so the total is an estimate too.
      - Eight copies (mW)
      - Share
    * - Clock network (buffers and clock gates)
-     - 9.95
-     - 79.6
+     - 9.97
+     - 79.8
      - 18.1%
    * - Registers
-     - 22.55
-     - 180.4
-     - 41.0%
+     - 22.53
+     - 180.2
+     - 40.8%
    * - Combinational logic
-     - 11.28
-     - 90.2
-     - 20.5%
+     - 11.42
+     - 91.4
+     - 20.7%
    * - SRAMs (estimate)
-     - 11.25
-     - 90.0
+     - 11.26
+     - 90.1
      - 20.4%
    * - Total (estimate)
-     - 55.03
-     - 440.2
+     - 55.18
+     - 441.5
      - 100%
 
-The total agrees with sign-off's power figure (55.029 mW) to within 0.001 mW. On the router's own
-extraction in place of sign-off's parasitics it is 55.59 mW, 1.0% more and almost all of it switching
+The total agrees with sign-off's power figure (55.184 mW) to within 0.001 mW. On the router's own
+extraction in place of sign-off's parasitics it is 55.76 mW, 1.0% more and almost all of it switching
 power, because that extraction hands the timer each net's capacitance without the couplings that
 sign-off's extraction keeps.
 
@@ -190,7 +190,7 @@ Known limits
 ------------
 
 No target covers the rate of small patches. A patch whose factors are all 1 is accepted once every
-6.93 cycles (bench figure ``small_patch_cycles``, sign-off's bench check of run ``route-3``), because
+6.93 cycles (bench figure ``small_patch_cycles``, sign-off's bench check of run ``route-4``), because
 the factor unit takes six cycles a patch, so a run of such patches holds the hull stage back to that
 rate through ``hs_ready``.
 

@@ -314,13 +314,13 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its 16,370 registers, latches and macros at 230 to 264 ps and ``pclk`` its 69
-registers at 106 to 121 ps (``make clock-report``, run ``route-3``). Balancing them would put a chain
+with ``clk`` reaching its 16,370 registers, latches and macros at 230 to 266 ps and ``pclk`` its 69
+registers at 103 to 117 ps (``make clock-report``, run ``route-4``). Balancing them would put a chain
 of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with it, to save
-only the hold buffers on paths between the two clocks. Of the 5,129 hold buffers of the final layout,
-95 pad such paths and 82 of those also pad a path within one clock, so the trees' difference costs 13
-buffers (``make hold-buffers``, run ``route-3``). Most hold buffers, 4,031, pad scan shift paths
-between neighbouring flip-flops, 122 pad macro inputs and 881 other paths within ``clk``.
+only the hold buffers on paths between the two clocks. Of the 5,365 hold buffers of the final layout,
+90 pad such paths and 69 of those also pad a path within one clock, so the trees' difference costs 21
+buffers (``make hold-buffers``, run ``route-4``). Most hold buffers, 3,640, pad scan shift paths
+between neighbouring flip-flops, 128 pad macro inputs and 1,507 other paths within one clock.
 
 Test
 ----
@@ -381,6 +381,9 @@ edge. Global routing holds back a quarter of each layer's tracks for detailed ro
 of M4, since a bank's pins take every M4 track in front of it.
 
 Power runs on M1 and M2 rails, M5 and M6 straps, a mesh on M7, and M8 and M9 straps for power alone.
+The M7 pairs repeat every 10.8 um, so one would fall in every lane in front of the index buffers. They
+are set so that a pair starts just inside the buffers' pin edge, which leaves the lane's last columns,
+where the read and write wires turn round the buffers' inner corners, their full M7 tracks.
 Signals use M1 to M7. Bumps stand on a 50 um grid, VDD and VSS alternating, fixed relative to the
 block's origin. The static drop limit is 3% at 1.25 times the power of the sustained maximum-factor
 workload, which is 2.4% at the workload's own power. At 65 to 80 mW the density is 2.8 to

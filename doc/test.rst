@@ -17,7 +17,7 @@ tester clock at 100 MHz. To capture, you drop ``scan_en`` for one clock with ``t
 ``scan_en`` opens every clock gate and holds the macros idle, and ``test_mode`` replaces the macros'
 read data with a pattern of their inputs. The TAP is not on the chains.
 
-The final layout of run ``route-3`` has 16,408 scan flip-flops and three lockup latches. Lengths count
+The final layout of run ``route-4`` has 16,408 scan flip-flops and three lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
 clock is low.
 
@@ -30,11 +30,11 @@ clock is low.
      - Lockup latches
    * - 0
      - 683
-     - After flip-flop 62, between distant branches of the ``pclk`` tree, and after flip-flop 67,
+     - After flip-flop 63, between distant branches of the ``pclk`` tree, and after flip-flop 67,
        where the chain passes from ``pclk`` to ``clk``
    * - 18
      - 683
-     - After flip-flop 678, between distant branches of the ``clk`` tree
+     - After flip-flop 659, between distant branches of the ``clk`` tree
    * - 3, 6, 9, 12, 15, 21
      - 683
      - None
@@ -81,9 +81,9 @@ period before the next one (the scan testbenches change it 1 ns after the edge).
 constraints each hold ``scan_en`` and ``test_mode`` constant, so no faster change of either is timed.
 
 No pattern generation has been run yet, so the stuck-at coverage of the scan test is not known. What
-has been simulated on the final netlist of run ``route-3`` is a shift through every chain and the
+has been simulated on the final netlist of run ``route-4`` is a shift through every chain and the
 capture of one fault site, bit 17 of the write data of ``u_index0``. Random patterns detect that bit
-stuck at 0 and stuck at 1 within the first 14 patterns (patterns 13 and 14), through the test-mode
+stuck at 1 in pattern 3 and stuck at 0 in pattern 14, through the test-mode
 read data of the macro. The memory test passes on all eight macros and reports a fault placed in one word of
 ``u_reuse2``.
 
@@ -120,7 +120,7 @@ Update-DR of ``BIST_START``, to the done flag of the memory-test controller. The
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-3``)
+.. list-table:: Memory test from the request to done (run ``route-4``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -175,8 +175,8 @@ Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's mutant draw left five survivors in run ``route-3``. The window run now catches one of
-them, the window floor (below). The other four (0, 8, 99 and 107 in the draw) are argued equivalent
-from the RTL, and no proof was run.
+them, the window floor (below), and in run ``route-4`` the draw caught 28 of 30 and 18 of 20. The
+other four (0, 8, 99 and 107 in the draw) are argued equivalent from the RTL, and no proof was run.
 
 * Row planner idle flag without ``~cmd.valid``, and connectivity idle flag with ``out_take``
   inverted. Both flags reach the ports only through ``core_idle``, which gives ``STATUS`` bit 2 and

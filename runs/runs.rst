@@ -5,8 +5,8 @@ One row per run of the flow that decided something. Slack is the worst setup sla
 in ``func`` (``mbist`` is equal in every run so far), hold at the fast corner, overflow from global
 route, DRC from the router, area as synthesized cell area. From ``route-1`` on, setup and hold slack
 are sign-off's, the worst over all four modes on extracted wires. The record of each run is the page
-of its name. Figures of ``route-1`` that were not kept are marked so, and ``floorplan-1`` gives the
-global-route figures of its kept trial.
+of its name. Figures of ``route-1`` that were not kept are marked so, and ``floorplan-1`` and
+``floorplan-2`` give the global-route figures of their kept trials.
 
 .. list-table::
    :header-rows: 1
@@ -73,5 +73,23 @@ global-route figures of its kept trial.
      - 0
      - +10.0
      - 2 edges
+     - 0
+     - 13,370
+   * - ``floorplan-2``
+     - global route, trials at the corner of ``u_index0``
+     - 97,176
+     - +5.7 (trial M2)
+     - 0
+     - +15.0 (trial M2)
+     - 0 (trial M2)
+     - not run
+     - 13,370
+   * - ``route-4``
+     - GDS, M7 pairs off the lanes, whole sign-off
+     - 97,176
+     - +28.4
+     - 0
+     - +9.5
+     - 0
      - 0
      - 13,370

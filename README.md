@@ -13,37 +13,36 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `release-1`, the release run of release 1.0 (commit bba042c): on a clean
-checkout with an empty build folder, `make signoff SIGNOFF_ARGS="-j 6"` rebuilt the block from
-synthesis to GDS, wrote the hand-off views, passed `make dft` and gave SIGNOFF PASS, and
-`signoff run signoff/tess_expander.toml --release` then passed on the same build. The layout is that of
-run `route-3`, repeated exactly. The bench figures are from the sign-off's bench check. Paths through
-the SRAMs are estimates, because the macros have typical timing views only.
+Figures come from run `route-4`, a whole `make signoff SIGNOFF_ARGS="--record -j 6"` on a clean
+checkout of commit fd97281 with an empty build folder: it rebuilt the block from synthesis to GDS,
+wrote the hand-off views, passed `make dft` and gave SIGNOFF PASS. The bench figures are from the
+sign-off's bench check. Paths through the SRAMs are estimates, because the macros have typical timing
+views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +34.7 ps worst slack, all four modes | sign-off `slack` |
-| Hold at FF | 8 ps uncertainty | +10.0 ps worst slack, all four modes | sign-off `slack` |
+| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +28.4 ps worst slack, all four modes | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +9.5 ps worst slack, all four modes | sign-off `slack` |
 | APB and TCK | 200 MHz and 25 MHz, asynchronous | met, crossings bounded by one core period | sign-off `slack`, `crossings` |
 | Port budgets | patch 355 ps, batch 445 ps, APB 45%, TAP and scan 40% | met | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty limits, 60 ps at every output | met | sign-off `electrical` |
 | First batch after acceptance | at most 24 cycles | 18 cycles | bench `workload` |
 | Quad, integer, factor 16, generation | 37 cycles | 37 cycles | bench `workload` |
 | Quad, integer, factor 16, output | about 48 cycles | 48 cycles | bench `workload` |
-| Size | about 50,000 instances | 97,176 cells synthesized, 109,640 placed without taps and fill | synthesis, `make check-implementation` |
-| Vt mix | SLVT at most 32% of cells | 10.8% | `make check-implementation` |
+| Size | about 50,000 instances | 97,176 cells synthesized, 109,523 placed without taps and fill | synthesis, `make check-implementation` |
+| Vt mix | SLVT at most 32% of cells | 11.8% | `make check-implementation` |
 | Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization | die 249.696 x 156.060 um (1.6000:1, 38,968 um²), 55.88% | `make check-implementation`, sign-off `goals` |
 | Pin sides and macros | patch west, batch east, APB, TAP and scan south | as planned, macros R0 or MY | `make check-implementation` |
 | Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Global route | no overflow | 2 gcell edges over by one track each (24 in `route-2`) | `make grt`, runs/floorplan-1.rst |
+| Global route | no overflow | none, after the first and the incremental route (24 edges in `route-2`, 2 in `route-3`) | `make grt`, runs/floorplan-2.rst |
 | Scan | 24 chains within one flop | 683 to 684 flip-flops, 3 lockup latches | `make scan-chains` |
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
 | BIST through the TAP on the final netlist | March, all eight macros | passes in 5,139 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 1.02%, VSS 1.03% at 55.0 mW (TT, sustained maximum-factor section), 1.41 W/mm² over the die; 1.28% at 1.25 times that power | sign-off `ir` |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 1.08%, VSS 1.09% at 55.2 mW (TT, sustained maximum-factor section), 1.42 W/mm² over the die; 1.36% at 1.25 times that power | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
 | Hand-off views | read back by the integrating level | pass at SS and FF | `make handoff-check`, `make check-abstract` |
-| Clock trees | no target set | `clk` 230 to 264 ps, skew 34.0 ps; `pclk` 106 to 121 ps; `tck` 81 to 87 ps | `make clock-report` |
+| Clock trees | no target set | `clk` 230 to 266 ps, skew 36.3 ps; `pclk` 103 to 117 ps; `tck` 81 to 87 ps | `make clock-report` |
 
 ## Status
 
@@ -51,40 +50,36 @@ The RTL is frozen at commit 6fdb394, and later commits changed no RTL. The outli
 floorplan script from the frozen netlist: the die is 1.6:1 and within the specification's area of
 39,102 um², 562 rows of 4,544 sites inside a 2.16 um margin.
 
-Release 1.0 is commit bba042c. Its release run, `release-1` (run record `runs/release-1.rst`), took
-two steps on a clean checkout with an empty build folder and 8 layout threads: `make signoff` (2 h 31
-min, `dft: passed`, SIGNOFF PASS with 29 checks passed and frozen, antenna, rebuilt, levels and
-faults not applicable), then `signoff run signoff/tess_expander.toml --release` on the same build
-(2 h 9 min, 37.4 GB in the sign-off's own process, SIGNOFF PASS with the same 29). `runs/signoff.csv`
-holds the figures of this layout, and the record check found all of them again.
+Release 1.0 is commit bba042c, the layout of run `route-3`. Its release run, `release-1` (run record
+`runs/release-1.rst`), took two steps on a clean checkout with an empty build folder and 8 layout
+threads: `make signoff` (SIGNOFF PASS with 29 checks passed) and then `signoff run
+signoff/tess_expander.toml --release` on the same build (SIGNOFF PASS with the same 29).
 
-Commits after release 1.0 change no RTL, constraint or layout script. They add bench tests (the
-window run now catches the window-floor mutant), floorplan trials and run records, so the release's
-layout and figures stand for them too.
+After the release, the M7 strap pairs were moved off the last columns of the index buffers' lanes
+(run record `floorplan-2`), and global routing now leaves no edge over its capacity. Run `route-4`,
+the whole sign-off of that layout at commit fd97281 (SIGNOFF PASS with 28 checks passed, the lock
+check among them, `dft: passed`, 2 h 41 min, 32.8 GB), gave the figures in the table, and
+`runs/signoff.csv` holds them for the next release run to judge against. No release run has been
+made of this layout. The commits after fd97281 change only documents and run records.
 
-Closed: release 1.0 and its release run, the RTL, bench, coverage and mutants, the layout to GDS in
-every mode at both corners, production test on the final netlist (scan shift through all 24 chains,
-memory test through the TAP, four-state reset, capture of a macro's write data), the hand-off views and
-their read-back, and the implementation figures in the table above.
+Closed: release 1.0 and its release run, global routing without overflow, the RTL, bench, coverage
+and mutants, the layout to GDS in every mode at both corners, production test on the final netlist
+(scan shift through all 24 chains, memory test through the TAP, four-state reset, capture of a
+macro's write data), the hand-off views and their read-back, and the implementation figures in the
+table above.
 
 Open, and listed here because no sign-off check fails on them:
 
-- Global route overflow. Two gcell edges at the lower west corner of `u_index0` stay one track over
-  the adjusted capacity, where the index buffers' read and shared write-data wires turn (run record
-  `floorplan-1`). Detailed routing leaves no marker there. Of the later trials, a region for the
-  cells on those buses cleared the corner but moved six edges to `u_index1`'s write-data bank, where
-  east-edge port wires cross the macro on M6.
 - Size. The netlist is 97,176 cells against the estimate of 50,000 (within sign-off's ceiling of
   150,000). The walk core alone is about 50,000 cells, and each register bit costs about three cells
   in this library. The run record `trial-1` gives the breakdown.
 - Factor-1 patches are accepted once every 6.93 cycles (bench figure `small_patch_cycles`), because
   the factor unit takes six cycles a patch. The plan's review (case 12) expected a bypass to reach
   one every two cycles. No target of the specification is set on this rate.
-- Mutants. In release 1.0 the check passes with 27 of 30 mutants caught in the whole draw and 18 of 20
-  in the control draw. Since then the window run catches the off-by-one of the dispatch window's walk
-  floor (mutant 2), and the check catches 28 of 30. Four survivors remain (the row planner's and the
-  connectivity unit's idle flags, the vertex packer's mid-beat flag, a ring comparison in the row
-  planner); they are argued equivalent from the RTL in the test note, with no proof run.
+- Mutants. In run `route-4` the check passes with 28 of 30 mutants caught in the whole draw and 18 of
+  20 in the control draw. Four survivors remain (the row planner's and the connectivity unit's idle
+  flags, the vertex packer's mid-beat flag, a ring comparison in the row planner); they are argued
+  equivalent from the RTL in the test note, with no proof run.
 - Test mode at RTL. A unit testbench (`make wrapper-test`) checks the test-mode read data of each
   wrapper module on its own against the interface table, and the top-level bench checks the two index
   buffers' pattern through the ports. How the top level connects the inputs of the store and
@@ -94,7 +89,7 @@ Open, and listed here because no sign-off check fails on them:
 - Production test. One fault site is simulated in capture (write-data bit 17 of `u_index0`). No
   pattern generation has been run, so the stuck-at coverage of the scan patterns is not measured.
 - Every figure through the SRAMs is an estimate, because their timing views are typical only and
-  their power is what their Liberty states. Hold slack is +10.0 ps, and an integrating level should
+  their power is what their Liberty states. Hold slack is +9.5 ps, and an integrating level should
   expect a few picoseconds less in flat timing.
 
 ## Documents
@@ -113,9 +108,11 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, sign-off's lock, design and bench checks (with coverage and
-mutants), synthesis through global placement with its own checks, the equivalence of the placed
-netlist with the RTL, the floorplan check and sign-off's early check. It takes about 20 minutes.
+It runs the reference model's tests, the unit testbench of the macro wrappers, sign-off's lock,
+design and bench checks (with coverage and mutants), synthesis through global placement with its own
+checks, the equivalence of the placed netlist with the RTL, the floorplan check and sign-off's early
+check. It takes about 20 minutes on four free cores (33 minutes on three cores beside a whole
+sign-off).
 
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
 the hand-off views (`make handoff`: LEF, Liberty and SPEF by corner, netlist, SDC by mode), runs the
