@@ -75,6 +75,19 @@ cycles from the request to done) with a clean and a faulty bank, the four-state 
 stopped, and the capture of write-data bit 17 of ``u_index0`` stuck at 1 and at 0 (patterns 3 and
 14). Each check was seen to reject its bad input in the same run.
 
+After the run, ``make scan-capture`` was repeated on the same netlist with ``CAPTURE_MACRO`` set to each
+other macro, bit 17 of its write data. On ``u_index1`` the site is the net that it shares with
+``u_index0``, and on ``u_reuse1``, ``u_reuse2`` and ``u_reuse3`` one shared net (``_009625_``, seen by
+five flip-flops). All four passed: stuck at 1 in pattern 3 and stuck at 0 in pattern 14 for
+``u_index1``, and in patterns 3 and 5 for the reuse-cache banks. For ``u_store_lo``, ``u_store_hi`` and
+``u_reuse0`` the site script stopped before any simulation (``0 inputs of _129745_ feed the test-mode
+pattern, expected one``), because the cell in front of their write-data pin has no input that also
+reaches the test-mode read data. Why synthesis built those three differently was not traced, and their
+capture is not simulated.
+
+``make handoff-check`` (slow and fast) and ``make check-abstract`` passed on this run's views
+afterwards.
+
 Sign-off
 --------
 
