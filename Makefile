@@ -455,6 +455,24 @@ scan-capture-bad: $(CAPTURE_INPUTS)
 	$(EXPECT_FAIL) 'FAIL stuck at 0 not detected' 'FAIL stuck at 1 not detected' 'SCAN CAPTURE FAIL' -- \
 	  $(DFT_PIN) $(SIMULATE_NETLIST) $(CAPTURE_BENCH) +capture_test_mode=0
 
+# Capture the same bit of every macro's write data, and tell whether test mode is needed
+# A site that is also caught with test_mode low reaches its observers through other logic,
+# so it says nothing about that macro's test-mode pattern.
+CAPTURE_MACROS = u_index0 u_index1 u_store_lo u_store_hi u_reuse0 u_reuse1 u_reuse2 u_reuse3
+.PHONY: scan-capture-macros
+scan-capture-macros: dft-layout
+	@for macro in $(CAPTURE_MACROS); do \
+	  rm -f $(DFT_RUN)/capture_fault.svh; \
+	  $(MAKE) --no-print-directory CAPTURE_MACRO=$$macro.u_macro scan-capture > $(DFT_RUN)/capture_$$macro.log 2>&1 \
+	    || { tail -20 $(DFT_RUN)/capture_$$macro.log; echo "scan-capture-macros: $$macro failed"; exit 1; }; \
+	  grep -E 'fault on|^pass' $(DFT_RUN)/capture_$$macro.log; \
+	  if $(MAKE) --no-print-directory CAPTURE_MACRO=$$macro.u_macro scan-capture-bad >> $(DFT_RUN)/capture_$$macro.log 2>&1; then \
+	    echo "scan-capture-macros: $$macro caught only in test mode"; \
+	  else \
+	    echo "scan-capture-macros: $$macro also caught with test_mode low, not through its pattern"; \
+	  fi; \
+	done; rm -f $(DFT_RUN)/capture_fault.svh
+
 # Figures of the integration notes, from the final layout, its views and its whole sign-off
 SIGNOFF_DIR ?= build/signoff/tess_expander
 NOTES_DIR ?= build/notes_work

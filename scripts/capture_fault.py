@@ -54,6 +54,28 @@ def gated_by_test_mode(netlist, name):
     return any(root(netlist, net) == "test_mode" for pin, net in pins.items() if not is_output(master, pin))
 
 
+def gated_loads(netlist, net, skip, depth):
+    """Cells gated by test_mode that the net reaches through at most depth other cells."""
+    found = set()
+    frontier = [net]
+    for level in range(depth + 1):
+        following = []
+        for current in frontier:
+            for copy in through_buffers(netlist, current):
+                for name, _ in netlist.loads.get(copy, []):
+                    if not name or name == skip:
+                        continue
+                    if gated_by_test_mode(netlist, name):
+                        found.add(name)
+                        continue
+                    master, pins = netlist.cells[name]
+                    if SEQUENTIAL.match(master):
+                        continue
+                    following.extend(out for out_pin, out in pins.items() if is_output(master, out_pin))
+        frontier = following
+    return found
+
+
 def cone(netlist, net):
     """Registers whose next state the net reaches through logic, directly or through a clock gate's enable."""
     registers = set()
@@ -103,16 +125,20 @@ def main():
     print(f"capture_fault: {arguments.macro} wd_in[{arguments.bit}] is {macro_input}, driven by {master} {multiplexer}")
 
     # Take the input that also feeds logic gated by test_mode, which is the functional data
-    candidates = []
-    for pin, net in sorted(pins.items()):
-        if is_output(master, pin):
-            continue
-        _, start = source(netlist, net)
-        users = [name for copy in through_buffers(netlist, start) for name, _ in netlist.loads.get(copy, [])
-                 if name and name != multiplexer and gated_by_test_mode(netlist, name)]
-        print(f"capture_fault: input {pin} {start}, {len(users)} loads gated by test_mode")
-        if users:
-            candidates.append(start)
+    # Synthesis may put the pattern's exclusive-or ahead of the test-mode select, so a
+    # search that finds no single input looks one and then two cells further.
+    for depth in range(3):
+        candidates = []
+        for pin, net in sorted(pins.items()):
+            if is_output(master, pin):
+                continue
+            _, start = source(netlist, net)
+            users = gated_loads(netlist, start, multiplexer, depth)
+            print(f"capture_fault: input {pin} {start}, {len(users)} loads gated by test_mode within {depth} cells")
+            if users:
+                candidates.append(start)
+        if len(candidates) == 1:
+            break
     if len(candidates) != 1:
         sys.exit(f"capture_fault: {len(candidates)} inputs of {multiplexer} feed the test-mode pattern, expected one")
     fault_net = candidates[0]
