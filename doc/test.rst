@@ -83,8 +83,12 @@ constraints each hold ``scan_en`` and ``test_mode`` constant, so no faster chang
 No pattern generation has been run yet, so the stuck-at coverage of the scan test is not known. What
 has been simulated on the final netlist of run ``route-4`` is a shift through every chain and the
 capture of one fault site, bit 17 of the write data of ``u_index0``. Random patterns detect that bit
-stuck at 1 in pattern 3 and stuck at 0 in pattern 14, through the test-mode
-read data of the macro. The memory test passes on all eight macros and reports a fault placed in one word of
+stuck at 1 in pattern 3 and stuck at 0 in pattern 14, through the test-mode read data of the macro.
+``make scan-capture-macros`` repeats the capture for bit 17 of every macro's write data and once more
+with ``test_mode`` low. On that netlist the sites of the index buffers and the patch store were caught
+only in test mode, so through their patterns. The reuse-cache sites were caught with ``test_mode`` low
+too, through other logic, so no capture has exercised the reuse cache's pattern (run record
+``route-4``). The memory test passes on all eight macros and reports a fault placed in one word of
 ``u_reuse2``.
 
 TAP sequences
@@ -164,8 +168,8 @@ a copy of ``sram_reuse`` with the two enable terms of the pattern swapped, and i
 with 3,942 comparisons failing, all in the reuse cache's test mode.
 
 Note that the unit testbench checks the modules, not how ``tess_expander`` connects the inputs of each
-instance. The scan capture on the final netlist checks one site of that wiring, write-data bit 17 of
-``u_index0``. The tess_tb testbench still checks only the index buffers' pattern through the ports,
+instance. The scan captures on the final netlist check one site of that wiring on the index buffers
+and on each half of the patch store, but none on the reuse cache. The tess_tb testbench still checks only the index buffers' pattern through the ports,
 because the read data of ``u_store_lo``, ``u_store_hi`` and ``u_reuse0`` to ``u_reuse3`` reaches the
 ports only through store fetches and corner reads, which it would have to predict cycle by cycle. A
 check bound to the wrappers inside the design would compare every instance, but the sign-off's design

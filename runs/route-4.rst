@@ -75,15 +75,42 @@ cycles from the request to done) with a clean and a faulty bank, the four-state 
 stopped, and the capture of write-data bit 17 of ``u_index0`` stuck at 1 and at 0 (patterns 3 and
 14). Each check was seen to reject its bad input in the same run.
 
-After the run, ``make scan-capture`` was repeated on the same netlist with ``CAPTURE_MACRO`` set to each
-other macro, bit 17 of its write data. On ``u_index1`` the site is the net that it shares with
-``u_index0``, and on ``u_reuse1``, ``u_reuse2`` and ``u_reuse3`` one shared net (``_009625_``, seen by
-five flip-flops). All four passed: stuck at 1 in pattern 3 and stuck at 0 in pattern 14 for
-``u_index1``, and in patterns 3 and 5 for the reuse-cache banks. For ``u_store_lo``, ``u_store_hi`` and
-``u_reuse0`` the site script stopped before any simulation (``0 inputs of _129745_ feed the test-mode
-pattern, expected one``), because the cell in front of their write-data pin has no input that also
-reaches the test-mode read data. Why synthesis built those three differently was not traced, and their
-capture is not simulated.
+After the run, ``make scan-capture-macros`` (commit a277a7e, whose site search also looks two cells
+past the write-data select) captured bit 17 of every macro's write data on the same netlist, and
+repeated each capture with ``test_mode`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 30
+
+   * - Macros
+     - Net
+     - Patterns (1, 0)
+     - With ``test_mode`` low
+   * - ``u_index0``, ``u_index1``
+     - ``_071858_``, shared
+     - 3, 14
+     - missed, so the pattern catches it
+   * - ``u_store_lo``
+     - ``_011653_``
+     - 5, 8
+     - missed, so the pattern catches it
+   * - ``u_store_hi``
+     - ``_011781_``
+     - 5, 6
+     - missed, so the pattern catches it
+   * - ``u_reuse0``
+     - ``_009577_``
+     - 3, 8
+     - caught
+   * - ``u_reuse1`` to ``u_reuse3``
+     - ``_009625_``, shared
+     - 3, 5
+     - caught
+
+The reuse-cache nets also reach registers through other logic, so these captures say nothing about
+the reuse cache's test-mode pattern. The index buffers share one net, so the capture cannot tell which
+buffer's pattern catches it.
 
 ``make handoff-check`` (slow and fast) and ``make check-abstract`` passed on this run's views
 afterwards.

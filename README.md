@@ -86,10 +86,11 @@ Open, and listed here because no sign-off check fails on them:
   reuse-cache instances is checked at RTL by neither, because their read data reaches the ports only
   through store fetches and corner reads, and sign-off's design check fails a bench that reaches
   inside the design.
-- Production test. `make dft` simulates one fault site in capture (write-data bit 17 of `u_index0`),
-  and a repeat on run `route-4`'s netlist also caught bit 17 of the reuse banks' shared write data.
-  The site script finds no site on the patch store or reuse bank 0. No pattern generation has been
-  run, so the stuck-at coverage of the scan patterns is not measured.
+- Production test. `make dft` simulates one fault site in capture (write-data bit 17 of `u_index0`).
+  `make scan-capture-macros` on run `route-4`'s netlist caught bit 17 of every macro's write data,
+  through the test-mode pattern for the index buffers and the patch store, and through other logic
+  for the reuse cache, whose pattern no capture has exercised. No pattern generation has been run,
+  so the stuck-at coverage of the scan patterns is not measured.
 - Every figure through the SRAMs is an estimate, because their timing views are typical only and
   their power is what their Liberty states. Hold slack is +9.5 ps, and an integrating level should
   expect a few picoseconds less in flat timing.
