@@ -125,7 +125,8 @@ repeats exactly, and every run above used `THREADS=8`.
 
 On a finished layout, `make handoff-check` reads the hand-off views back as the integrating level does,
 `make picture` draws `doc/layout.png` (placement by unit), `make congestion-picture` maps the global
-route's demand, `make hold-buffers` counts hold buffers by cause, and, after the whole sign-off,
+route's demand, `make hold-buffers` counts hold buffers by cause, `make scan-capture-macros` captures
+a write-data bit of every macro on the final netlist, and, after the whole sign-off,
 `make integration-figures` prints the figures of the integration notes and `scripts/worst_paths.py`
 lists the worst endpoints of each mode and corner.
 
