@@ -113,7 +113,7 @@ the reuse cache's test-mode pattern. The index buffers share one net, so the cap
 buffer's pattern catches it.
 
 ``make handoff-check`` (slow and fast) and ``make check-abstract`` passed on this run's views
-afterwards.
+afterwards, and ``make dft`` from commit fdffd4a, with the new site search, passed again on this build.
 
 Sign-off
 --------

@@ -62,7 +62,8 @@ check among them, `dft: passed`, 2 h 41 min, 32.8 GB), gave the figures in the t
 `runs/signoff.csv` holds them for the next release run to judge against. No release run has been
 made of this layout. The commits after fd97281 change documents and run records, and the capture
 site script of `make dft` with a new target, `make scan-capture-macros`. The script finds the same
-site on `u_index0` as before, so `make dft` is unchanged, and no whole sign-off ran after them.
+site on `u_index0` as before, and `make dft` from commit fdffd4a passed again on `route-4`'s build.
+No whole sign-off ran after them.
 
 Closed: release 1.0 and its release run, global routing without overflow, the RTL, bench, coverage
 and mutants, the layout to GDS in every mode at both corners, production test on the final netlist
