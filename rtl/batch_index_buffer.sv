@@ -4,6 +4,7 @@ module batch_index_buffer #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // Rows from the packer
   input  logic              row_valid,

@@ -2,6 +2,7 @@
 module batch_index_packer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Primitive channel
   input  logic         ix_valid,

@@ -4,6 +4,7 @@ module batch_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,

@@ -2,6 +2,7 @@
 module batch_vertex_packer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Vertex channel
   input  logic         vx_valid,

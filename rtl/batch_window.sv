@@ -2,6 +2,7 @@
 module batch_window (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // Vertex side
   input  logic              v_start,

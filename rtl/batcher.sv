@@ -4,6 +4,7 @@ module batcher #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Vertex channel
   input  logic         vx_valid,
@@ -94,6 +95,7 @@ module batcher #(
   batch_vertex_packer u_vertex (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .vx_valid    (vx_valid),
     .vx_ready    (vx_ready),
     .vx_count    (vx_count),
@@ -141,6 +143,7 @@ module batcher #(
   batch_index_packer u_index (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .ix_valid    (ix_valid),
     .ix_ready    (ix_ready),
     .ix_count    (ix_count),
@@ -187,6 +190,7 @@ module batcher #(
   ) u_buffer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .row_valid  (row_valid),
     .row_data   (row_data),
     .row_min    (row_min),
@@ -227,6 +231,7 @@ module batcher #(
   batch_window u_window (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .v_start          (v_start),
     .v_seq            (v_seq),
     .vx_tag           (vx_tag),
@@ -318,6 +323,7 @@ module batcher #(
   ) u_port (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (up_valid),
     .in_ready  (port_ready),
     .in_data   (up_entry),

@@ -2,6 +2,7 @@
 module connectivity (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         sc_valid,
   output logic         sc_ready,
   input  logic [1:0]   sc_kind,

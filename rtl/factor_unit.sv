@@ -2,6 +2,7 @@
 module factor_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         fr_valid,
   output logic         fr_ready,
   input  logic [255:0] fr_data,
@@ -211,6 +212,7 @@ module factor_unit (
     step_divider u_divider (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .load          (divide_load),
       .advance       (divide_advance),
       .divisor       (count_divisor[i]),

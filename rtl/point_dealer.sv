@@ -7,6 +7,7 @@ module point_dealer #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   advance,
 
   // Rows from the planner

@@ -5,6 +5,7 @@ module ring_sequencer #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   // Patch descriptors
   input  logic                     pd_valid,
@@ -108,6 +109,7 @@ module ring_sequencer #(
   row_planner u_row_planner (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .pd_valid        (pd_valid),
     .pd_ready        (pd_ready),
     .pd_tag          (pd_tag),
@@ -184,6 +186,7 @@ module ring_sequencer #(
   ) u_point_dealer (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .advance       (advance),
     .row_valid     (row_valid),
     .row_space     (row_space),

@@ -5,6 +5,7 @@ module row_planner #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Patch descriptors
   input  logic         pd_valid,

@@ -2,6 +2,7 @@
 module step_divider (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        advance,
   input  logic [14:0] divisor,

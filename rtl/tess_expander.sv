@@ -235,6 +235,7 @@ module tess_expander (
   factor_unit u_factor_unit (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .fr_valid       (fr_valid),
     .fr_ready       (fr_ready),
     .fr_data        (fr_data),
@@ -301,6 +302,7 @@ module tess_expander (
   batcher u_batcher (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .vx_valid         (vx_valid),
     .vx_ready         (vx_ready),
     .vx_count         (vx_count),

@@ -9,6 +9,7 @@ module vertex_merge #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // Lane output queues
   input  logic [LANES-1:0][31:0] lane_head,

@@ -132,6 +132,7 @@ module walk_core (
   ) u_ring_sequencer (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .pd_valid        (pd_valid),
     .pd_ready        (pd_ready),
     .pd_tag          (pd_tag),
@@ -236,6 +237,7 @@ module walk_core (
   ) u_vertex_merge (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .lane_head    (lane_head),
     .lane_empty   (lane_empty),
     .lane_pop     (lane_pop),
@@ -264,6 +266,7 @@ module walk_core (
   connectivity u_connectivity (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .sc_valid        (sc_valid),
     .sc_ready        (sc_ready),
     .sc_kind         (sc_kind),
