@@ -1,0 +1,43 @@
+# Setup slack at each flip-flop's data pin and at the inputs of the cell that drives it
+# Reads a saved stage in the functional mode and writes, for each flip-flop, a line
+# "flop D slack" and a line "flop pin net slack" for each input of its data-pin driver,
+# with slow-corner slacks in ps. The clock-gating table takes an enable's slack from
+# the driver inputs whose net the bank's bits share.
+
+source [file join [file dirname [info script]] setup.tcl]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set ::clock_tree_built 1
+read_db $build_dir/$stage.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+if {$stage in {route eco final}} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -global_routing
+}
+
+set out [open $::env(BANK_SLACK) w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFFHQN* $master]} { continue }
+  set name [$inst getName]
+  set d_term [$inst findITerm D]
+  if {$d_term eq "NULL"} { error "bank_slack: no D pin on $name" }
+  puts $out [format "%s D - %.1f" $name [get_property [get_pins "$name/D"] slack_max]]
+  set net [$d_term getNet]
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} { continue }
+    set driver [$term getInst]
+    foreach input [$driver getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+      set pin [get_pins -quiet "[$driver getName]/[[$input getMTerm] getName]"]
+      if {$pin eq ""} { continue }
+      puts $out [format "%s %s %s %.1f" $name [[$input getMTerm] getName] [[$input getNet] getName] \
+        [get_property $pin slack_max]]
+    }
+  }
+  incr count
+}
+close $out
+puts "bank_slack: $count flip-flops"
