@@ -60,3 +60,9 @@ if {$annotated < $entries / 2} { error "power_split: fewer than half of the acti
 
 # Report the groups
 report_power -digits 6
+
+# List every cell's power, for the breakdown by unit and class
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  report_power -instances [get_cells *] -digits 6 > $::env(POWER_INSTANCES)
+  puts "power_split: cells listed in $::env(POWER_INSTANCES)"
+}
