@@ -32,6 +32,12 @@ foreach inst [$block getInsts] {
   }
 }
 set final_cells [expr {($cell_area + $scan_delta) * $growth}]
+
+# Take a planned final cell area instead, for an outline trial ahead of the netlist
+if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
+  set final_cells $::env(FLOORPLAN_CELL_AREA)
+  puts [format "floorplan: planned final cells %.0f um2, given for a trial" $final_cells]
+}
 set core_area [expr {$final_cells / $utilization + $macro_area}]
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, planned %.0f um2, macros %.0f um2, core %.0f um2" \
   $cell_area $scan_delta $final_cells $macro_area $core_area]
