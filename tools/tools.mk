@@ -25,3 +25,8 @@ SIMULATE_RTL = $(SIMULATE) --timescale 1ns/1ps --threads $(SIM_THREADS) --top
 SIMULATE_NETLIST = $(SIMULATE) --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --top
 SIM_INCLUDE = +incdir+
 SIM_FILE_LIST = -f
+
+# Start states of the bench on the RTL: drawn by seed, or all ones, in the design's registers
+SIMULATE_RTL_SINGLE = $(SIMULATE) --timescale 1ns/1ps --threads 1 --top
+sim_start_random = --two-state=random:$(1) --two-state-module $(2)
+sim_start_ones = --two-state=1 --two-state-module $(1)
