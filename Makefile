@@ -259,7 +259,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff_ci
 
 # Everything that CI runs, in the order that fails soonest
-ci: model wrapper-test wrapper-test-bad ci-signoff ci-flow equiv signoff-early
+ci: model wrapper-test wrapper-test-bad ci-signoff bench-starts bench-starts-bad ci-flow equiv signoff-early
 	@echo "ci: passed"
 
 # Production test and the implementation figures that sign-off does not measure
@@ -377,6 +377,19 @@ reset-x-bad: $(DFT_DIR)/rtl_cells.v tb/reset_x_tb.sv
 	@! cmp -s rtl/jtag_tap.sv $(DFT_DIR)/bad_rtl/jtag_tap.sv
 	$(EXPECT_FAIL) 'FAIL tdo unknown' 'RESET X FAIL' -- \
 	  $(DFT_PIN) $(SIMULATE_RTL) reset_x_tb $(filter-out rtl/jtag_tap.sv,$(RTL_FILES)) $(DFT_DIR)/bad_rtl/jtag_tap.sv $(RESET_X_BENCH)
+
+# Run the bench on the RTL from drawn and all-ones start states
+# Data registers without a reset start at these values, and the bench must not see them.
+STARTS_DIR ?= build/starts
+START_SEEDS ?= 1 2 3
+START_JOBS ?= 4
+BENCH_STARTS = --simulate "$(SIMULATE_RTL_SINGLE)" --start "ones=$(call sim_start_ones,tess_expander)" \
+  $(foreach seed,$(START_SEEDS),--start "random$(seed)=$(call sim_start_random,$(seed),tess_expander)") \
+  --files="$(DFT_DIR)/rtl_cells.v $(SIM_FILE_LIST) $(DFT_DIR)/rtl_cells.v.f" --jobs $(START_JOBS)
+.PHONY: bench-starts bench-starts-bad
+
+bench-starts: $(DFT_DIR)/rtl_cells.v
+	python3 scripts/bench_starts.py $(BENCH_STARTS) --out $(STARTS_DIR)
 
 # Check each macro wrapper on its own, in test mode and with test mode low
 WRAPPER_DIR ?= build/wrapper
