@@ -391,6 +391,15 @@ BENCH_STARTS = --simulate "$(SIMULATE_RTL_SINGLE)" --start "ones=$(call sim_star
 bench-starts: $(DFT_DIR)/rtl_cells.v
 	python3 scripts/bench_starts.py $(BENCH_STARTS) --out $(STARTS_DIR)
 
+# Leave the patch input's main valid flag without a reset, which the drawn starts must catch
+bench-starts-bad: $(DFT_DIR)/rtl_cells.v
+	@mkdir -p $(STARTS_DIR)/bad_rtl
+	sed "/if (rst) begin/,/end else begin/ { /main_valid <= 1'b0;/d }" rtl/patch_input.sv > $(STARTS_DIR)/bad_rtl/patch_input.sv
+	@! cmp -s rtl/patch_input.sv $(STARTS_DIR)/bad_rtl/patch_input.sv
+	$(EXPECT_FAIL) 'FAIL ones +test=workload' 'BENCH STARTS FAIL' -- python3 scripts/bench_starts.py $(BENCH_STARTS) \
+	  --rtl $(patsubst rtl/patch_input.sv,$(STARTS_DIR)/bad_rtl/patch_input.sv,$(RTL_FILES)) \
+	  --tests +test=workload --out $(STARTS_DIR)/bad
+
 # Check each macro wrapper on its own, in test mode and with test mode low
 WRAPPER_DIR ?= build/wrapper
 WRAPPER_RTL = rtl/sram_patch.sv rtl/sram_reuse.sv rtl/sram_index.sv
