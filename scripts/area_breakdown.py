@@ -43,6 +43,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels of u_walk_core and u_batcher")
+    parser.add_argument("--power", help="the power report's list of cells, to sum their power as well")
     parser.add_argument("--out", help="write the table here as well")
     args = parser.parse_args()
 
@@ -130,6 +131,25 @@ def main():
         table[row][kind[name]] += sizes[master]
         counts[row][kind[name]] += 1
 
+    # Sum each cell's power from the report's list
+    power = collections.defaultdict(lambda: collections.defaultdict(float))
+    macro_power = 0.0
+    if args.power:
+        listed = {}
+        for line in open(args.power):
+            words = line.split()
+            if len(words) == 5 and re.match(r"^[0-9.]+e[-+][0-9]+$", words[3]):
+                listed[words[4].replace("\\", "")] = float(words[3]) * 1e3
+        for name in cells:
+            bare = name.lstrip("\\")
+            if bare not in listed:
+                sys.exit(f"area_breakdown: FAIL no power listed for {bare}")
+            power[unit[name] or "top level"][kind[name]] += listed.pop(bare)
+        macro_power = sum(value for name, value in listed.items() if name.endswith("u_macro"))
+        leftover = [name for name in listed if not name.endswith("u_macro") and not SKIP.match(name)]
+        if leftover:
+            sys.exit(f"area_breakdown: FAIL {len(leftover)} listed cells not in the netlist, such as {leftover[0]}")
+
     # Print the table
     lines = []
     header = f"{'unit':32s} " + " ".join(f"{c[:10]:>10s}" for c in CLASSES) + f" {'total':>10s}"
@@ -148,6 +168,22 @@ def main():
             count_totals[c] += counts[row][c]
     lines.append(f"{'cells':32s} " + " ".join(f"{count_totals[c]:10d}" for c in CLASSES)
                  + f" {sum(count_totals.values()):10d}")
+    if args.power:
+        lines.append("")
+        lines.append("power in mW by unit and class")
+        lines.append(header)
+        power_totals = collections.defaultdict(float)
+        for row in sorted(power, key=lambda r: -sum(power[r].values())):
+            if sum(power[row].values()) < 0.05:
+                continue
+            lines.append(f"{row:32s} " + " ".join(f"{power[row][c]:10.3f}" for c in CLASSES)
+                         + f" {sum(power[row].values()):10.3f}")
+        for row in power:
+            for c in CLASSES:
+                power_totals[c] += power[row][c]
+        lines.append(f"{'total':32s} " + " ".join(f"{power_totals[c]:10.3f}" for c in CLASSES)
+                     + f" {sum(power_totals.values()):10.3f}")
+        lines.append(f"SRAM macros {macro_power:.3f} mW, block {sum(power_totals.values()) + macro_power:.3f} mW")
     print("\n".join(lines))
     if args.out:
         open(args.out, "w").write("\n".join(lines) + "\n")
