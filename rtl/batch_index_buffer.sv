@@ -132,12 +132,7 @@ module batch_index_buffer #(
       pending_macro <= 1'b0;
       space <= 1'b0;
       for (int i = 0; i < ROWS; i++) begin
-        e_max[i] <= 16'd0;
-        e_suffix[i] <= 16'd0;
         e_slot[i] <= 1'b0;
-        e_short[i] <= 1'b0;
-        e_first[i] <= 1'b0;
-        e_last[i] <= 1'b0;
         e_macro[i] <= 1'b0;
         e_valid[i] <= 1'b0;
       end
@@ -153,15 +148,6 @@ module batch_index_buffer #(
       space <= count_next < (AW+1)'(ROWS);
       count <= count_next;
 
-      // Lower the suffix minimum of the slot's older entries
-      if (row_valid) begin
-        for (int i = 0; i < ROWS; i++) begin
-          if (e_valid[i] && e_slot[i] == row_slot && row_min < e_suffix[i]) begin
-            e_suffix[i] <= row_min;
-          end
-        end
-      end
-
       // Retire the head row
       if (pop) begin
         head <= next;
@@ -172,12 +158,7 @@ module batch_index_buffer #(
 
       // Append a row
       if (row_valid) begin
-        e_max[tail] <= row_max;
-        e_suffix[tail] <= row_min;
         e_slot[tail] <= row_slot;
-        e_short[tail] <= row_short;
-        e_first[tail] <= row_first;
-        e_last[tail] <= row_last;
         e_macro[tail] <= write_macro;
         e_valid[tail] <= 1'b1;
         write_pointer[write_macro] <= write_pointer[write_macro] + 6'd1;
@@ -189,6 +170,22 @@ module batch_index_buffer #(
       for (int s = 0; s < 2; s++) begin
         slot_count[s] <= remaining[s] + {{AW{1'b0}}, row_valid && row_slot == 1'(s)};
       end
+    end
+  end
+
+  // Lower the suffix minimum of the slot's older entries, then append a row
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      for (int i = 0; i < ROWS; i++) begin
+        if (e_valid[i] && e_slot[i] == row_slot && row_min < e_suffix[i]) begin
+          e_suffix[i] <= row_min;
+        end
+      end
+      e_max[tail] <= row_max;
+      e_suffix[tail] <= row_min;
+      e_short[tail] <= row_short;
+      e_first[tail] <= row_first;
+      e_last[tail] <= row_last;
     end
   end
 

@@ -53,6 +53,10 @@ module batch_index_packer (
   logic [4:0]   fill;
   logic [16:0]  reach_high;
   logic [17:0]  reach_low;
+  logic         advance;
+  logic         range_clk;
+  logic         reach_clk;
+  logic         next_range_clk;
 
   logic         accept;
   logic         ringout;
@@ -240,12 +244,7 @@ module batch_index_packer (
       waits <= 2'd0;
       fill <= 5'd0;
       ring_slot <= 1'b0;
-      reach_high <= 17'd0;
-      reach_low <= 18'd0;
       for (int i = 0; i < 2; i++) begin
-        rows[i] <= '0;
-        rmin[i] <= 16'd0;
-        rmax[i] <= 16'd0;
         rcount[i] <= 6'd0;
         rfirst[i] <= 1'b0;
         rlast[i] <= 1'b0;
@@ -253,22 +252,14 @@ module batch_index_packer (
       end
     end else if (accept) begin
       ring_slot <= seq[0];
-      rows[0] <= a_data;
-      rows[1] <= b_data;
       rvalid[0] <= a_exists;
       rcount[0] <= a_count;
-      rmin[0] <= a_min;
-      rmax[0] <= a_max;
       rfirst[0] <= a_first;
       rlast[0] <= a_last;
       rvalid[1] <= b_exists;
       rcount[1] <= b_count;
-      rmin[1] <= group_min;
-      rmax[1] <= group_max;
       rfirst[1] <= 1'b0;
       rlast[1] <= ix_last;
-      reach_high <= {1'b0, a_min} + 17'd255;
-      reach_low <= {2'b00, a_max | 16'd7} - 18'd255;
       waits <= {1'b0, a_exists && a_done} + {1'b0, b_exists && ix_last};
       if (a_exists && !a_done) begin
         fill <= a_count[4:0];
@@ -286,21 +277,93 @@ module batch_index_packer (
         started <= started || group;
       end
     end else if (ringout) begin
-      rows[0] <= rows[1];
       rvalid[0] <= rvalid[1];
       rcount[0] <= rcount[1];
-      rmin[0] <= rmin[1];
-      rmax[0] <= rmax[1];
       rfirst[0] <= rfirst[1];
       rlast[0] <= rlast[1];
-      reach_high <= {1'b0, rmin[1]} + 17'd255;
-      reach_low <= {2'b00, rmax[1] | 16'd7} - 18'd255;
       rvalid[1] <= 1'b0;
       waits <= waits - 2'd1;
     end else if (flushout) begin
       rvalid[0] <= 1'b0;
       fill <= 5'd0;
     end
+  end
+
+  // Gate the row slices
+  assign advance = accept || ringout;
+
+  for (genvar g = 0; g < 4; g++) begin : g_row
+    logic advance_clk;
+    logic accept_clk;
+
+    clock_gate u_front_gate (
+      .clk     (clk),
+      .en      (advance),
+      .scan_en (scan_en),
+      .gclk    (advance_clk)
+    );
+
+    clock_gate u_back_gate (
+      .clk     (clk),
+      .en      (accept),
+      .scan_en (scan_en),
+      .gclk    (accept_clk)
+    );
+
+    always_ff @(posedge advance_clk) begin
+      rows[0][64*g +: 64] <= accept ? a_data[64*g +: 64] : rows[1][64*g +: 64];
+    end
+
+    always_ff @(posedge accept_clk) begin
+      rows[1][64*g +: 64] <= b_data[64*g +: 64];
+    end
+  end
+
+  // Gate the row ranges and reach bounds
+  clock_gate u_range_gate (
+    .clk     (clk),
+    .en      (advance),
+    .scan_en (scan_en),
+    .gclk    (range_clk)
+  );
+
+  clock_gate u_reach_gate (
+    .clk     (clk),
+    .en      (advance),
+    .scan_en (scan_en),
+    .gclk    (reach_clk)
+  );
+
+  clock_gate u_next_range_gate (
+    .clk     (clk),
+    .en      (accept),
+    .scan_en (scan_en),
+    .gclk    (next_range_clk)
+  );
+
+  always_ff @(posedge range_clk) begin
+    if (accept) begin
+      rmin[0] <= a_min;
+      rmax[0] <= a_max;
+    end else begin
+      rmin[0] <= rmin[1];
+      rmax[0] <= rmax[1];
+    end
+  end
+
+  always_ff @(posedge reach_clk) begin
+    if (accept) begin
+      reach_high <= {1'b0, a_min} + 17'd255;
+      reach_low <= {2'b00, a_max | 16'd7} - 18'd255;
+    end else begin
+      reach_high <= {1'b0, rmin[1]} + 17'd255;
+      reach_low <= {2'b00, rmax[1] | 16'd7} - 18'd255;
+    end
+  end
+
+  always_ff @(posedge next_range_clk) begin
+    rmin[1] <= group_min;
+    rmax[1] <= group_max;
   end
 
 endmodule

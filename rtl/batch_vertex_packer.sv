@@ -46,7 +46,6 @@ module batch_vertex_packer (
   logic [12:0]  beat_next;
   logic [3:0]   closed_count_next;
   logic [1:0]   seq_next;
-  logic [255:0] held_next;
 
   logic [4:0]   total;
   logic         fits;
@@ -96,7 +95,6 @@ module batch_vertex_packer (
     beat_next = beat;
     closed_count_next = closed_count;
     seq_next = seq;
-    held_next = held;
     empty_end = 1'b0;
     if (closed) begin
       if (beat_go) begin
@@ -112,14 +110,12 @@ module batch_vertex_packer (
       had_next = had || (vx_count != 4'd0);
       fill_next = total[2:0];
       if (!fits) begin
-        held_next = rotated;
         beat_next = beat + 13'd1;
         if (vx_last) begin
           closed_next = 1'b1;
           closed_count_next = {1'b0, total[2:0]};
         end
       end else begin
-        held_next = merged;
         if (vx_last) begin
           if (total != 5'd0 || had) begin
             closed_next = 1'b1;
@@ -152,7 +148,6 @@ module batch_vertex_packer (
       beat <= 13'd0;
       closed_count <= 4'd0;
       seq <= 2'd0;
-      held <= '0;
     end else begin
       mid <= mid_next;
       had <= had_next;
@@ -161,9 +156,22 @@ module batch_vertex_packer (
       beat <= beat_next;
       closed_count <= closed_count_next;
       seq <= seq_next;
-      if (accept) begin
-        held <= held_next;
-      end
+    end
+  end
+
+  // Gate the held beat slices
+  for (genvar g = 0; g < 4; g++) begin : g_held
+    logic held_clk;
+
+    clock_gate u_held_gate (
+      .clk     (clk),
+      .en      (accept),
+      .scan_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held[64*g +: 64] <= fits ? merged[64*g +: 64] : rotated[64*g +: 64];
     end
   end
 

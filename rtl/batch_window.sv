@@ -155,13 +155,9 @@ module batch_window (
       indices_done <= 2'b00;
       done_sequence <= 2'd0;
       tag <= '0;
-      handle <= '0;
       lines <= 2'b00;
       sent <= '0;
-      stored_min <= '1;
-      walk_min <= '1;
       block_early <= 2'b11;
-      floor <= '1;
       block <= 2'b11;
       hold <= 2'b11;
       window_ok <= 1'b0;
@@ -170,12 +166,7 @@ module batch_window (
       patch_done_valid <= 1'b0;
       patch_done_tag <= 8'd0;
     end else begin
-      stored_min <= stored_next;
-      walk_min <= walk_next;
       block_early <= block_next;
-      for (int s = 0; s < 2; s++) begin
-        floor[s] <= min16(stored_min[s], walk_min[s]);
-      end
       block <= block_early;
       hold <= hold_next;
       window_ok <= window_next;
@@ -209,9 +200,6 @@ module batch_window (
         indices_done[i_slot] <= 1'b0;
         sent[i_slot] <= 16'd0;
       end
-      if (v_start && v_alloc_ok) begin
-        handle[v_slot] <= vx_handle;
-      end
       if (i_start && i_alloc_ok) begin
         lines[i_slot] <= ix_lines;
       end
@@ -235,6 +223,32 @@ module batch_window (
       if (i_depart) begin
         indices_done[i_depart_slot] <= 1'b1;
       end
+    end
+  end
+
+  // Run the floor stages without reset. The block flags reset high through the same two
+  // stages, and no floor is read while its block flag is set.
+  always_ff @(posedge clk) begin
+    stored_min <= stored_next;
+    walk_min <= walk_next;
+    for (int s = 0; s < 2; s++) begin
+      floor[s] <= min16(stored_min[s], walk_min[s]);
+    end
+  end
+
+  // Gate each slot's handle
+  for (genvar g = 0; g < 2; g++) begin : g_handle
+    logic handle_clk;
+
+    clock_gate u_handle_gate (
+      .clk     (clk),
+      .en      (v_start && v_alloc_ok && v_slot == 1'(g)),
+      .scan_en (scan_en),
+      .gclk    (handle_clk)
+    );
+
+    always_ff @(posedge handle_clk) begin
+      handle[g] <= vx_handle;
     end
   end
 

@@ -352,29 +352,29 @@ module batcher #(
   always_ff @(posedge clk) begin
     if (rst) begin
       last_vlast <= 1'b0;
-      last_vslot <= 1'b0;
       last_batch_end <= 1'b0;
       last_vtag <= 8'd0;
-      last_vcount <= 4'd0;
       last_ilast <= 1'b0;
-      last_islot <= 1'b0;
-      last_icount <= 6'd0;
       batch_inc_valid <= 1'b0;
       batch_inc_tag <= 8'd0;
       batcher_idle <= 1'b0;
     end else begin
       last_vlast <= ds_vlast;
-      last_vslot <= ds_vslot;
       last_batch_end <= ds_batch_end;
       last_vtag <= ds_vtag;
-      last_vcount <= ds_vcount;
       last_ilast <= ds_ilast;
-      last_islot <= ds_islot;
-      last_icount <= ds_icount;
       batch_inc_valid <= v_batch_start;
       batch_inc_tag <= vx_tag;
       batcher_idle <= busy == 2'b00 && !ds_valid && port_ready && !took;
     end
+  end
+
+  // Slots and counts of the beat, read only with took
+  always_ff @(posedge clk) begin
+    last_vslot <= ds_vslot;
+    last_vcount <= ds_vcount;
+    last_islot <= ds_islot;
+    last_icount <= ds_icount;
   end
 
   assign v_depart = took && last_vlast;

@@ -511,17 +511,37 @@ module connectivity (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < DEPTH; k++) begin
-        command[k] <= '0;
-      end
       filled <= '0;
       sc_ready <= 1'b0;
     end else begin
-      for (int k = 0; k < DEPTH; k++) begin
-        command[k] <= command_next[k];
-      end
       filled <= filled_next;
       sc_ready <= !filled_next[DEPTH-1];
+    end
+  end
+
+  // Gate each command slot, which holds while it is filled and the queue does not shift
+  localparam int COMMAND_BITS = $bits(command_t);
+  localparam int COMMAND_SLICE = 48;
+
+  logic [DEPTH-1:0] command_load;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_command
+    assign command_load[k] = (shift != 2'd0) || !filled[k];
+
+    for (genvar g = 0; g < COMMAND_BITS / COMMAND_SLICE; g++) begin : g_slice
+      logic command_clock;
+
+      clock_gate u_command_gate (
+        .clk     (clk),
+        .en      (command_load[k]),
+        .scan_en (scan_en),
+        .gclk    (command_clock)
+      );
+
+      always_ff @(posedge command_clock) begin
+        command[k][COMMAND_SLICE*g +: COMMAND_SLICE] <=
+          command_next[k][COMMAND_SLICE*g +: COMMAND_SLICE];
+      end
     end
   end
 
@@ -532,33 +552,31 @@ module connectivity (
       offset <= '0;
       at_start <= 1'b0;
       at_second <= 1'b0;
-      low_major <= '0;
-      low_minor <= '0;
-      low_minor_zero <= 1'b0;
-      low_minor_end <= 1'b0;
     end else if (issue && head_continues) begin
       remaining <= remaining - 8'd16;
       offset <= offset + 10'sd16;
       at_start <= 1'b0;
       at_second <= 1'b0;
-      low_major <= end_major;
-      low_minor <= end_minor;
-      low_minor_zero <= ahead_minor_zero;
-      low_minor_end <= ahead_minor_end;
     end else if (issue && next_continues) begin
       remaining <= reach[7:0] - 8'd16;
       offset <= ahead_offset;
       at_start <= 1'b0;
       at_second <= head_slots == 5'd15;
-      low_major <= end_major;
-      low_minor <= end_minor;
-      low_minor_zero <= ahead_minor_zero;
-      low_minor_end <= ahead_minor_end;
     end else if (issue || !filled[0]) begin
       remaining <= command_next[0].total;
       offset <= -$signed({4'd0, command_next[0].prefix});
       at_start <= 1'b1;
       at_second <= 1'b0;
+    end
+  end
+
+  // Keep the points where the head command goes on
+  always_ff @(posedge clk) begin
+    if (issue && (head_continues || next_continues)) begin
+      low_major <= end_major;
+      low_minor <= end_minor;
+      low_minor_zero <= ahead_minor_zero;
+      low_minor_end <= ahead_minor_end;
     end
   end
 
@@ -610,100 +628,89 @@ module connectivity (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_second <= '0;
-      stage_major_step <= '0;
-      stage_end <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        stage_major_class[s] <= '0;
-        stage_minor_class[s] <= '0;
-      end
-      for (int p = 0; p < 2; p++) begin
-        stage_major_near[p] <= '0;
-        stage_major_far[p] <= '0;
-        stage_major_mid[p] <= '0;
-        stage_minor_mid[p] <= '0;
-        stage_major_first[p] <= '0;
-        stage_minor_first[p] <= '0;
-        stage_minor_last[p] <= '0;
-        stage_major_last[p] <= '0;
-        stage_major_desc[p] <= 1'b0;
-        stage_minor_desc[p] <= 1'b0;
-        stage_swap[p] <= 1'b0;
-        stage_parity[p] <= 1'b0;
-        stage_oldest[p] <= '0;
-        stage_newest[p] <= '0;
-      end
-      stage_end_major <= '0;
-      stage_end_minor <= '0;
-      stage_count <= '0;
-      stage_tag <= '0;
-      stage_first <= 1'b0;
-      stage_last <= 1'b0;
-      stage_lines <= 1'b0;
-      stage_segments <= 1'b0;
-      stage_merge <= 1'b0;
-      stage_closed_valid <= 1'b0;
-      stage_closed_key <= '0;
-      stage_final_valid <= 1'b0;
-      stage_final_key <= '0;
-      stage_final_open <= 1'b0;
-    end else if (stage_take) begin
-      stage_second <= slot_second;
-      stage_major_step <= slot_major_step;
-      stage_end <= slot_end;
-      for (int s = 0; s < SLOTS; s++) begin
-        stage_major_class[s] <= slot_major_class[s];
-        stage_minor_class[s] <= slot_minor_class[s];
-      end
+  // Gate the stage banks
+  logic [5:0] stage_clock;
 
-      // Add the offsets to the bases of both commands
-      stage_major_near[0] <= head.major_near + offset[7:0];
-      stage_major_far[0] <= head.major_far + offset[7:0];
-      stage_major_mid[0] <= head.major_near + offset[8:1];
-      stage_minor_mid[0] <= head.minor_base + offset[8:1];
-      stage_major_near[1] <= next.major_near + next_offset[7:0];
-      stage_major_far[1] <= next.major_far + next_offset[7:0];
-      stage_major_mid[1] <= next.major_near + next_offset[8:1];
-      stage_minor_mid[1] <= next.minor_base + next_offset[8:1];
-      stage_parity[0] <= offset[0];
-      stage_parity[1] <= next_offset[0];
+  for (genvar g = 0; g < 6; g++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk     (clk),
+      .en      (stage_take),
+      .scan_en (scan_en),
+      .gclk    (stage_clock[g])
+    );
+  end
 
-      stage_major_first[0] <= head.major_first;
-      stage_minor_first[0] <= head.minor_first;
-      stage_minor_last[0] <= head.minor_last;
-      stage_major_last[0] <= head.major_last;
-      stage_major_desc[0] <= head.major_desc;
-      stage_minor_desc[0] <= head.minor_desc;
-      stage_swap[0] <= head.swap;
-      stage_oldest[0] <= head.oldest;
-      stage_newest[0] <= head.newest;
-      stage_major_first[1] <= next.major_first;
-      stage_minor_first[1] <= next.minor_first;
-      stage_minor_last[1] <= next.minor_last;
-      stage_major_last[1] <= next.major_last;
-      stage_major_desc[1] <= next.major_desc;
-      stage_minor_desc[1] <= next.minor_desc;
-      stage_swap[1] <= next.swap;
-      stage_oldest[1] <= next.oldest;
-      stage_newest[1] <= next.newest;
-
-      stage_end_major <= end_major;
-      stage_end_minor <= end_minor;
-      stage_count <= group_count;
-      stage_tag <= head.tag;
-      stage_first <= group_first;
-      stage_last <= group_last;
-      stage_lines <= head.lines;
-      stage_segments <= head.segments;
-      stage_merge <= merge;
-      stage_closed_valid <= !zero_group && head_ends;
-      stage_closed_key <= closed_key;
-      stage_final_valid <= final_valid;
-      stage_final_key <= final_key;
-      stage_final_open <= final_open;
+  // Take the slot classes
+  always_ff @(posedge stage_clock[0]) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      stage_major_class[s] <= slot_major_class[s];
+      stage_minor_class[s] <= slot_minor_class[s];
     end
+  end
+
+  // Take the slot flags and the near bases
+  always_ff @(posedge stage_clock[1]) begin
+    stage_second <= slot_second;
+    stage_major_step <= slot_major_step;
+    stage_end <= slot_end;
+    stage_major_near[0] <= head.major_near + offset[7:0];
+    stage_major_near[1] <= next.major_near + next_offset[7:0];
+  end
+
+  // Add the offsets to the far and middle bases
+  always_ff @(posedge stage_clock[2]) begin
+    stage_major_far[0] <= head.major_far + offset[7:0];
+    stage_major_mid[0] <= head.major_near + offset[8:1];
+    stage_minor_mid[0] <= head.minor_base + offset[8:1];
+    stage_major_far[1] <= next.major_far + next_offset[7:0];
+    stage_major_mid[1] <= next.major_near + next_offset[8:1];
+    stage_minor_mid[1] <= next.minor_base + next_offset[8:1];
+    stage_major_first[0] <= head.major_first;
+    stage_major_first[1] <= next.major_first;
+  end
+
+  // Take the end points and flags of both commands
+  always_ff @(posedge stage_clock[3]) begin
+    stage_parity[0] <= offset[0];
+    stage_parity[1] <= next_offset[0];
+    stage_minor_first[0] <= head.minor_first;
+    stage_minor_last[0] <= head.minor_last;
+    stage_major_last[0] <= head.major_last;
+    stage_major_desc[0] <= head.major_desc;
+    stage_minor_desc[0] <= head.minor_desc;
+    stage_swap[0] <= head.swap;
+    stage_minor_first[1] <= next.minor_first;
+    stage_minor_last[1] <= next.minor_last;
+    stage_major_last[1] <= next.major_last;
+    stage_major_desc[1] <= next.major_desc;
+    stage_minor_desc[1] <= next.minor_desc;
+    stage_swap[1] <= next.swap;
+  end
+
+  // Take the commands' position ranges
+  always_ff @(posedge stage_clock[4]) begin
+    stage_oldest[0] <= head.oldest;
+    stage_newest[0] <= head.newest;
+    stage_oldest[1] <= next.oldest;
+    stage_newest[1] <= next.newest;
+  end
+
+  // Take the group's fields and floor keys
+  always_ff @(posedge stage_clock[5]) begin
+    stage_end_major <= end_major;
+    stage_end_minor <= end_minor;
+    stage_count <= group_count;
+    stage_tag <= head.tag;
+    stage_first <= group_first;
+    stage_last <= group_last;
+    stage_lines <= head.lines;
+    stage_segments <= head.segments;
+    stage_merge <= merge;
+    stage_closed_valid <= !zero_group && head_ends;
+    stage_closed_key <= closed_key;
+    stage_final_valid <= final_valid;
+    stage_final_key <= final_key;
+    stage_final_open <= final_open;
   end
 
   // Build each slot's positions
@@ -790,25 +797,45 @@ module connectivity (
   always_ff @(posedge clk) begin
     if (rst) begin
       ix_valid <= 1'b0;
-      ix_count <= '0;
-      ix_data <= '0;
-      ix_oldest <= '0;
-      ix_newest <= '0;
-      ix_tag <= '0;
-      ix_first <= 1'b0;
-      ix_last <= 1'b0;
-      ix_lines <= 1'b0;
     end else if (out_take) begin
       ix_valid <= stage_valid;
-      ix_count <= stage_count;
-      ix_data <= packed_data;
-      ix_oldest <= group_oldest;
-      ix_newest <= group_newest;
-      ix_tag <= stage_tag;
-      ix_first <= stage_first;
-      ix_last <= stage_last;
-      ix_lines <= stage_lines;
     end
+  end
+
+  // Gate the index slices
+  for (genvar g = 0; g < 6; g++) begin : g_output
+    logic output_clock;
+
+    clock_gate u_output_gate (
+      .clk     (clk),
+      .en      (out_take),
+      .scan_en (scan_en),
+      .gclk    (output_clock)
+    );
+
+    always_ff @(posedge output_clock) begin
+      ix_data[64*g +: 64] <= packed_data[64*g +: 64];
+    end
+  end
+
+  // Gate the group's side fields
+  logic side_clock;
+
+  clock_gate u_side_gate (
+    .clk     (clk),
+    .en      (out_take),
+    .scan_en (scan_en),
+    .gclk    (side_clock)
+  );
+
+  always_ff @(posedge side_clock) begin
+    ix_count <= stage_count;
+    ix_oldest <= group_oldest;
+    ix_newest <= group_newest;
+    ix_tag <= stage_tag;
+    ix_first <= stage_first;
+    ix_last <= stage_last;
+    ix_lines <= stage_lines;
   end
 
   // Collect the floor sources of the oldest patch, in stream order
@@ -862,21 +889,19 @@ module connectivity (
   always_ff @(posedge clk) begin
     if (rst) begin
       floor_valid <= 1'b0;
-      floor_tag <= '0;
-      floor_low <= '0;
-      floor_high <= '0;
       wk_floor_valid <= 1'b0;
-      wk_floor_tag <= '0;
-      wk_floor <= '0;
     end else begin
       floor_valid <= any_source || seq_floor_valid;
-      floor_tag <= source_tag;
-      floor_low <= floor_near;
-      floor_high <= floor_far;
       wk_floor_valid <= floor_valid;
-      wk_floor_tag <= floor_tag;
-      wk_floor <= lower_value(floor_low, floor_high);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    floor_tag <= source_tag;
+    floor_low <= floor_near;
+    floor_high <= floor_far;
+    wk_floor_tag <= floor_tag;
+    wk_floor <= lower_value(floor_low, floor_high);
   end
 
   // Idle when no command or group is held

@@ -122,26 +122,55 @@ module factor_unit (
   // Accept a record whenever the held one moves on
   assign fr_ready = !decoded_valid || divide_load;
 
+  logic decode_load;
+
+  assign decode_load = fr_valid && fr_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       decoded_valid <= 1'b0;
-      decoded_fixed <= '0;
       decoded_tag <= '0;
-      decoded_handle <= '0;
       decoded_domain <= '0;
       decoded_mode <= '0;
       decoded_cull <= 1'b0;
-    end else if (fr_valid && fr_ready) begin
+    end else if (decode_load) begin
       decoded_valid <= 1'b1;
-      decoded_fixed <= decode_fixed;
       decoded_tag <= fr_tag;
-      decoded_handle <= fr_handle;
       decoded_domain <= fr_domain;
       decoded_mode <= fr_mode;
       decoded_cull <= decode_cull;
     end else if (divide_load) begin
       decoded_valid <= 1'b0;
     end
+  end
+
+  // Gate the decoded factors, three per slice, and the handle
+  logic decoded_handle_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_decoded_slice
+    logic decoded_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (decode_load),
+      .scan_en (scan_en),
+      .gclk    (decoded_clk)
+    );
+
+    always_ff @(posedge decoded_clk) begin
+      decoded_fixed[3*k +: 3] <= decode_fixed[3*k +: 3];
+    end
+  end
+
+  clock_gate u_decoded_handle_gate (
+    .clk     (clk),
+    .en      (decode_load),
+    .scan_en (scan_en),
+    .gclk    (decoded_handle_clk)
+  );
+
+  always_ff @(posedge decoded_handle_clk) begin
+    decoded_handle <= fr_handle;
   end
 
   // Count segments and divisors
@@ -211,7 +240,6 @@ module factor_unit (
   for (genvar i = 0; i < FACTORS; i++) begin : g_divide
     step_divider u_divider (
       .clk           (clk),
-      .rst           (rst),
       .scan_en       (scan_en),
       .load          (divide_load),
       .advance       (divide_advance),
@@ -230,14 +258,12 @@ module factor_unit (
       divide_valid <= 1'b0;
       divide_step <= '0;
       divide_tag <= '0;
-      divide_handle <= '0;
       divide_domain <= '0;
       divide_cull <= 1'b0;
     end else if (divide_load) begin
       divide_valid <= 1'b1;
       divide_step <= '0;
       divide_tag <= decoded_tag;
-      divide_handle <= decoded_handle;
       divide_domain <= decoded_domain;
       divide_cull <= decoded_cull;
     end else if (divide_done) begin
@@ -245,6 +271,20 @@ module factor_unit (
     end else if (divide_advance) begin
       divide_step <= divide_step + 3'd1;
     end
+  end
+
+  // Gate the handle
+  logic divide_handle_clk;
+
+  clock_gate u_divide_handle_gate (
+    .clk     (clk),
+    .en      (divide_load),
+    .scan_en (scan_en),
+    .gclk    (divide_handle_clk)
+  );
+
+  always_ff @(posedge divide_handle_clk) begin
+    divide_handle <= decoded_handle;
   end
 
   // Finish the short steps from the partial product
@@ -269,31 +309,90 @@ module factor_unit (
       pd_valid <= 1'b0;
       finishing <= 1'b0;
       pd_tag <= '0;
-      pd_handle <= '0;
       pd_domain <= '0;
       pd_cull <= 1'b0;
-      pd_n <= '0;
-      pd_l <= '0;
-      pd_sa <= '0;
-      pd_sb <= '0;
     end else if (divide_done) begin
       finishing <= 1'b1;
       pd_tag <= divide_tag;
-      pd_handle <= divide_handle;
       pd_domain <= divide_domain;
       pd_cull <= divide_cull;
-      pd_n <= divide_segments;
-      for (int i = 0; i < FACTORS; i++) begin
-        pd_l[24*i +: 24] <= divide_quotient[i];
-        pd_sa[24*i +: 24] <= {3'd0, divide_partial[i]};
-      end
     end else if (finishing) begin
       finishing <= 1'b0;
       pd_valid <= 1'b1;
-      pd_sa <= short_a;
-      pd_sb <= short_b;
     end else if (pd_valid && pd_ready) begin
       pd_valid <= 1'b0;
+    end
+  end
+
+  // Gate the segment counts and the handle
+  logic pd_n_clk;
+  logic pd_handle_clk;
+
+  clock_gate u_pd_n_gate (
+    .clk     (clk),
+    .en      (divide_done),
+    .scan_en (scan_en),
+    .gclk    (pd_n_clk)
+  );
+
+  clock_gate u_pd_handle_gate (
+    .clk     (clk),
+    .en      (divide_done),
+    .scan_en (scan_en),
+    .gclk    (pd_handle_clk)
+  );
+
+  always_ff @(posedge pd_n_clk) begin
+    pd_n <= divide_segments;
+  end
+
+  always_ff @(posedge pd_handle_clk) begin
+    pd_handle <= divide_handle;
+  end
+
+  // Gate the steps, two factors per slice
+  logic pd_sa_load;
+
+  assign pd_sa_load = divide_done || finishing;
+
+  for (genvar k = 0; k < 3; k++) begin : g_pd_slice
+    logic pd_l_clk;
+    logic pd_sa_clk;
+    logic pd_sb_clk;
+
+    clock_gate u_pd_l_gate (
+      .clk     (clk),
+      .en      (divide_done),
+      .scan_en (scan_en),
+      .gclk    (pd_l_clk)
+    );
+
+    clock_gate u_pd_sa_gate (
+      .clk     (clk),
+      .en      (pd_sa_load),
+      .scan_en (scan_en),
+      .gclk    (pd_sa_clk)
+    );
+
+    clock_gate u_pd_sb_gate (
+      .clk     (clk),
+      .en      (finishing),
+      .scan_en (scan_en),
+      .gclk    (pd_sb_clk)
+    );
+
+    always_ff @(posedge pd_l_clk) begin
+      pd_l[48*k +: 48] <= {divide_quotient[2*k + 1], divide_quotient[2*k]};
+    end
+
+    always_ff @(posedge pd_sa_clk) begin
+      for (int i = 2*k; i < 2*k + 2; i++) begin
+        pd_sa[24*i +: 24] <= divide_done ? {3'd0, divide_partial[i]} : short_a[i];
+      end
+    end
+
+    always_ff @(posedge pd_sb_clk) begin
+      pd_sb[48*k +: 48] <= {short_b[2*k + 1], short_b[2*k]};
     end
   end
 

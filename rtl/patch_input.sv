@@ -25,8 +25,6 @@ module patch_input (
   logic         spare_load;
   logic         main_valid_next;
   logic         spare_valid_next;
-  logic         main_clk;
-  logic         spare_clk;
 
   assign take_in = hs_valid & hs_ready;
   assign take_out = main_valid & rec_ready;
@@ -54,34 +52,31 @@ module patch_input (
     end
   end
 
-  // Gate the data registers, open during reset
-  clock_gate u_main_gate (
-    .clk     (clk),
-    .en      (main_load | rst),
-    .scan_en (scan_en),
-    .gclk    (main_clk)
-  );
+  // Gate the entries in 64-bit slices
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    logic main_clk;
+    logic spare_clk;
 
-  clock_gate u_spare_gate (
-    .clk     (clk),
-    .en      (spare_load | rst),
-    .scan_en (scan_en),
-    .gclk    (spare_clk)
-  );
+    clock_gate u_main_gate (
+      .clk     (clk),
+      .en      (main_load),
+      .scan_en (scan_en),
+      .gclk    (main_clk)
+    );
 
-  always_ff @(posedge main_clk) begin
-    if (rst) begin
-      main_data <= '0;
-    end else begin
-      main_data <= spare_valid ? spare_data : hs_data;
+    clock_gate u_spare_gate (
+      .clk     (clk),
+      .en      (spare_load),
+      .scan_en (scan_en),
+      .gclk    (spare_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      main_data[64*k +: 64] <= spare_valid ? spare_data[64*k +: 64] : hs_data[64*k +: 64];
     end
-  end
 
-  always_ff @(posedge spare_clk) begin
-    if (rst) begin
-      spare_data <= '0;
-    end else begin
-      spare_data <= hs_data;
+    always_ff @(posedge spare_clk) begin
+      spare_data[64*k +: 64] <= hs_data[64*k +: 64];
     end
   end
 

@@ -140,7 +140,7 @@ module patch_store (
     end
   end
 
-  // Gate the record registers, open during reset
+  // Gate the tags, open during reset
   clock_gate u_out_gate (
     .clk     (clk),
     .en      (out_load | rst),
@@ -155,24 +155,48 @@ module patch_store (
     .gclk    (spare_clk)
   );
 
-  // Register the macro read data in the cycle after the read
   always_ff @(posedge out_clk) begin
     if (rst) begin
-      out_data <= '0;
       out_tag <= '0;
     end else begin
-      out_data <= spare_valid ? spare_data : push_data;
       out_tag <= spare_valid ? spare_tag : push_tag;
     end
   end
 
   always_ff @(posedge spare_clk) begin
     if (rst) begin
-      spare_data <= '0;
       spare_tag <= '0;
     end else begin
-      spare_data <= push_data;
       spare_tag <= push_tag;
+    end
+  end
+
+  // Gate the records in 64-bit slices
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    logic out_slice_clk;
+    logic spare_slice_clk;
+
+    clock_gate u_out_gate (
+      .clk     (clk),
+      .en      (out_load),
+      .scan_en (scan_en),
+      .gclk    (out_slice_clk)
+    );
+
+    clock_gate u_spare_gate (
+      .clk     (clk),
+      .en      (spare_load),
+      .scan_en (scan_en),
+      .gclk    (spare_slice_clk)
+    );
+
+    // Register the macro read data in the cycle after the read
+    always_ff @(posedge out_slice_clk) begin
+      out_data[64*k +: 64] <= spare_valid ? spare_data[64*k +: 64] : push_data[64*k +: 64];
+    end
+
+    always_ff @(posedge spare_slice_clk) begin
+      spare_data[64*k +: 64] <= push_data[64*k +: 64];
     end
   end
 

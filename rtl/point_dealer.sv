@@ -252,10 +252,9 @@ module point_dealer #(
 
   assign row_space = (count < (RB + 1)'(ROWS));
 
+  // Row pointers and counts
   always_ff @(posedge clk) begin
     if (rst) begin
-      view <= '0;
-      data <= '0;
       count <= '0;
       read_ptr <= '0;
       write_ptr <= '0;
@@ -263,89 +262,239 @@ module point_dealer #(
       lane0 <= '0;
     end else begin
       if (row_valid) begin
-        data[write_ptr] <= {row_t0, row_full, row_delta_a, row_delta_b, row_map};
         write_ptr <= slot_index(write_ptr, 1);
       end
       if (advance) begin
-        view <= view_next;
         count <= count_next;
         read_ptr <= slot_index(read_ptr, int'(pops));
         consumed <= next_consumed;
         lane0 <= OB'((int'(lane0) + int'(taken)) % LANES);
-      end else begin
-        view <= view_kept;
-        if (row_valid) begin
-          view[count[RB-1:0]].points <= row_points;
-          view[count[RB-1:0]].short_a <= row_short_a;
-          view[count[RB-1:0]].short_b <= row_short_b;
-          view[count[RB-1:0]].table_id <= row_table;
-          view[count[RB-1:0]].first <= row_first;
-          view[count[RB-1:0]].last <= row_last;
-          view[count[RB-1:0]].wait_resend <= row_wait;
-          count <= count + 1'b1;
-        end
+      end else if (row_valid) begin
+        count <= count + 1'b1;
       end
-
     end
   end
 
-  // Deal stage registers
+  // Row view
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      view <= view_next;
+    end else begin
+      view <= view_kept;
+      if (row_valid) begin
+        view[count[RB-1:0]].points <= row_points;
+        view[count[RB-1:0]].short_a <= row_short_a;
+        view[count[RB-1:0]].short_b <= row_short_b;
+        view[count[RB-1:0]].table_id <= row_table;
+        view[count[RB-1:0]].first <= row_first;
+        view[count[RB-1:0]].last <= row_last;
+        view[count[RB-1:0]].wait_resend <= row_wait;
+      end
+    end
+  end
+
+  // Row data, gated by entry in three field groups
+  logic [ROWS-1:0] row_load;
+  logic [ROWS-1:0] base_clk;
+  logic [ROWS-1:0] delta_clk;
+  logic [ROWS-1:0] map_clk;
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_data
+    assign row_load[i] = row_valid & (write_ptr == RB'(i));
+
+    clock_gate u_base_gate (
+      .clk     (clk),
+      .en      (row_load[i]),
+      .scan_en (scan_en),
+      .gclk    (base_clk[i])
+    );
+
+    clock_gate u_delta_gate (
+      .clk     (clk),
+      .en      (row_load[i]),
+      .scan_en (scan_en),
+      .gclk    (delta_clk[i])
+    );
+
+    clock_gate u_map_gate (
+      .clk     (clk),
+      .en      (row_load[i]),
+      .scan_en (scan_en),
+      .gclk    (map_clk[i])
+    );
+
+    always_ff @(posedge base_clk[i]) begin
+      data[i].t0 <= row_t0;
+      data[i].full <= row_full;
+    end
+
+    always_ff @(posedge delta_clk[i]) begin
+      data[i].delta_a <= row_delta_a;
+      data[i].delta_b <= row_delta_b;
+    end
+
+    always_ff @(posedge map_clk[i]) begin
+      data[i].map <= row_map;
+    end
+  end
+
+  // Deal stage flags
   always_ff @(posedge clk) begin
     if (rst) begin
       deal_valid <= '0;
-      deal_load <= '0;
-      deal_slot <= '0;
-      deal_offset <= '0;
-      deal_short <= '0;
-      slot_t0 <= '0;
-      slot_table <= '0;
-      table_full <= '0;
-      table_delta_a <= '0;
-      table_delta_b <= '0;
-      deal_map <= '0;
       deal_any <= 1'b0;
       deal_gen_first <= 1'b0;
       deal_gen_last <= 1'b0;
     end else if (advance) begin
       deal_valid <= lane_valid;
-      deal_load <= lane_load;
-      deal_slot <= lane_slot;
-      deal_offset <= lane_offset;
-      deal_short <= lane_short;
       deal_any <= (taken != 5'd0);
       deal_gen_first <= window_first;
       deal_gen_last <= window_last;
-      for (int k = 0; k < 3; k++) begin
-        slot_t0[k] <= slot_data[k].t0;
-        deal_map[k] <= slot_data[k].map;
-      end
-      for (int k = 0; k < 2; k++) begin
-        table_full[k] <= slot_data[k].full;
-        table_delta_a[k] <= slot_data[k].delta_a;
-        table_delta_b[k] <= slot_data[k].delta_b;
-      end
-      slot_table[0] <= 1'b0;
-      slot_table[1] <= (view[1].table_id != view[0].table_id);
-      slot_table[2] <= (view[2].table_id != view[0].table_id);
+    end
+  end
+
+  // Deal and walk stage payload gates, all opened by advance
+  logic       lane_clk;
+  logic       short_clk;
+  logic       slot_t0_clk;
+  logic [2:0] table_clk;
+  logic [2:0] deal_map_clk;
+  logic [1:0] step_clk;
+  logic [2:0] load_map_clk;
+  logic [2:0] walk_map_clk;
+
+  clock_gate u_lane_gate (
+    .clk     (clk),
+    .en      (advance),
+    .scan_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  clock_gate u_short_gate (
+    .clk     (clk),
+    .en      (advance),
+    .scan_en (scan_en),
+    .gclk    (short_clk)
+  );
+
+  clock_gate u_slot_t0_gate (
+    .clk     (clk),
+    .en      (advance),
+    .scan_en (scan_en),
+    .gclk    (slot_t0_clk)
+  );
+
+  for (genvar k = 0; k < 3; k++) begin : g_table_gate
+    clock_gate u_table_gate (
+      .clk     (clk),
+      .en      (advance),
+      .scan_en (scan_en),
+      .gclk    (table_clk[k])
+    );
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_map_gate
+    clock_gate u_deal_map_gate (
+      .clk     (clk),
+      .en      (advance),
+      .scan_en (scan_en),
+      .gclk    (deal_map_clk[k])
+    );
+
+    clock_gate u_load_map_gate (
+      .clk     (clk),
+      .en      (advance),
+      .scan_en (scan_en),
+      .gclk    (load_map_clk[k])
+    );
+
+    clock_gate u_walk_map_gate (
+      .clk     (clk),
+      .en      (advance),
+      .scan_en (scan_en),
+      .gclk    (walk_map_clk[k])
+    );
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_step_gate
+    clock_gate u_step_gate (
+      .clk     (clk),
+      .en      (advance),
+      .scan_en (scan_en),
+      .gclk    (step_clk[k])
+    );
+  end
+
+  // Deal stage lane points
+  always_ff @(posedge lane_clk) begin
+    deal_load <= lane_load;
+    deal_slot <= lane_slot;
+    deal_offset <= lane_offset;
+  end
+
+  always_ff @(posedge short_clk) begin
+    deal_short <= lane_short;
+    slot_table[0] <= 1'b0;
+    slot_table[1] <= (view[1].table_id != view[0].table_id);
+    slot_table[2] <= (view[2].table_id != view[0].table_id);
+    slot_t0[2] <= slot_data[2].t0;
+  end
+
+  // Deal stage rows
+  always_ff @(posedge slot_t0_clk) begin
+    slot_t0[0] <= slot_data[0].t0;
+    slot_t0[1] <= slot_data[1].t0;
+  end
+
+  always_ff @(posedge table_clk[0]) begin
+    table_full[0] <= slot_data[0].full;
+    table_full[1] <= slot_data[1].full;
+  end
+
+  always_ff @(posedge table_clk[1]) begin
+    table_delta_a[0] <= slot_data[0].delta_a;
+    table_delta_a[1] <= slot_data[1].delta_a;
+  end
+
+  always_ff @(posedge table_clk[2]) begin
+    table_delta_b[0] <= slot_data[0].delta_b;
+    table_delta_b[1] <= slot_data[1].delta_b;
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_deal_map
+    always_ff @(posedge deal_map_clk[k]) begin
+      deal_map[k] <= slot_data[k].map;
     end
   end
 
   // Walk steps of the head row one stage later, mappings two stages later
+  always_ff @(posedge step_clk[0]) begin
+    walk_step[0] <= 24'(LANES) * table_full[0];
+    walk_step[1] <= 24'(LANES) * table_full[0] - table_delta_a[0];
+  end
+
+  always_ff @(posedge step_clk[1]) begin
+    walk_step[2] <= 24'(LANES) * table_full[0] - table_delta_b[0];
+    walk_step[3] <= 24'(LANES) * table_full[0] - table_delta_a[0] - table_delta_b[0];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_walk_map
+    always_ff @(posedge load_map_clk[k]) begin
+      load_map[k] <= deal_map[k];
+    end
+
+    always_ff @(posedge walk_map_clk[k]) begin
+      walk_map[k] <= load_map[k];
+    end
+  end
+
+  // Load stage flags
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_step <= '0;
-      load_map <= '0;
-      walk_map <= '0;
       load_any <= 1'b0;
       load_gen_first <= 1'b0;
       load_gen_last <= 1'b0;
     end else if (advance) begin
-      walk_step[0] <= 24'(LANES) * table_full[0];
-      walk_step[1] <= 24'(LANES) * table_full[0] - table_delta_a[0];
-      walk_step[2] <= 24'(LANES) * table_full[0] - table_delta_b[0];
-      walk_step[3] <= 24'(LANES) * table_full[0] - table_delta_a[0] - table_delta_b[0];
-      load_map <= deal_map;
-      walk_map <= load_map;
       load_any <= deal_any;
       load_gen_first <= deal_gen_first;
       load_gen_last <= deal_gen_last;

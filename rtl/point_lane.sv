@@ -38,6 +38,8 @@ module point_lane #(
 
   logic        gclk;
   logic        clock_en;
+  logic        load_clk;
+  logic        load_en;
 
   logic        load_valid;
   logic        load_load;
@@ -79,6 +81,7 @@ module point_lane #(
   logic [1:0]  read_ptr;
   logic [2:0]  fill;
   logic        push;
+  logic [DEPTH-1:0] entry_clk;
 
   // 3:2 compressor on 24-bit words, carry shifted into place
   function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
@@ -155,21 +158,32 @@ module point_lane #(
   always_ff @(posedge gclk) begin
     if (rst) begin
       load_valid <= 1'b0;
-      load_load <= 1'b0;
-      load_slot <= 2'd0;
-      load_select <= 2'd0;
-      load_sum <= 24'd0;
-      load_carry <= 24'd0;
     end else if (advance) begin
       load_valid <= deal_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (advance) begin
       load_load <= deal_load;
       load_slot <= deal_slot;
       load_select <= deal_short;
-      if (deal_valid & deal_load) begin
-        load_sum <= sum_e;
-        load_carry <= carry_e;
-      end
     end
+  end
+
+  // Gate the load value
+  assign load_en = advance & deal_valid & deal_load;
+
+  clock_gate u_load_gate (
+    .clk     (clk),
+    .en      (load_en),
+    .scan_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_sum <= sum_e;
+    load_carry <= carry_e;
   end
 
   // Walk register: one add per cycle, either the load value or the last point plus a step
@@ -181,14 +195,15 @@ module point_lane #(
   always_ff @(posedge gclk) begin
     if (rst) begin
       walk_valid <= 1'b0;
-      walk_t <= 24'd0;
-      walk_slot <= 2'd0;
     end else if (advance) begin
       walk_valid <= load_valid;
-      if (load_valid) begin
-        walk_t <= next_t;
-        walk_slot <= load_slot;
-      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (advance & load_valid) begin
+      walk_t <= next_t;
+      walk_slot <= load_slot;
     end
   end
 
@@ -218,19 +233,31 @@ module point_lane #(
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      entry <= '0;
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
       fill <= 3'd0;
     end else begin
       if (push) begin
-        entry[write_ptr] <= {out_v, out_u};
         write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
       end
       if (pop) begin
         read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
       end
       fill <= fill + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  // Gate each queue entry on its own write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (push & (write_ptr == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry[i] <= {out_v, out_u};
     end
   end
 

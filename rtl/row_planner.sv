@@ -518,54 +518,97 @@ module row_planner #(
     next_info = fetch_of(shape, next_fetch);
   end
 
-  // Descriptor and operation registers
+  // Operation pipeline valids
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_domain <= 2'd0;
-      desc_tag <= 8'd0;
-      desc_handle <= 32'd0;
-      fn <= '0;
-      fl <= '0;
-      fsa <= '0;
-      fsb <= '0;
-      shape <= '0;
       fetch_valid <= 1'b0;
-      fetch_op <= '0;
-      fetch_info <= '0;
       ring_valid <= 1'b0;
-      ring_op <= '0;
-      ring_info <= '0;
-      ring_factor <= 3'd0;
-      slot_a_a <= 7'd0;
-      slot_b_a <= 7'd0;
-      slot_a_b <= 7'd0;
-      slot_b_b <= 7'd0;
     end else if (accept) begin
-      desc_domain <= pd_domain;
-      desc_tag <= pd_tag;
-      desc_handle <= pd_handle;
-      fn <= pd_n;
-      fl <= pd_l;
-      fsa <= pd_sa;
-      fsb <= pd_sb;
-      shape <= shape_in;
       ring_valid <= op1_valid_in;
+      fetch_valid <= op2_valid_in;
+    end else if (advance) begin
+      ring_valid <= fetch_valid;
+      fetch_valid <= next_fetch_valid;
+    end
+  end
+
+  // Gate the descriptor registers
+  logic [2:0] desc_clk;
+
+  for (genvar g = 0; g < 3; g++) begin : g_desc_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (accept),
+      .scan_en (scan_en),
+      .gclk    (desc_clk[g])
+    );
+  end
+
+  always_ff @(posedge desc_clk[0]) begin
+    desc_domain <= pd_domain;
+    desc_tag <= pd_tag;
+    fn <= pd_n;
+  end
+
+  always_ff @(posedge desc_clk[1]) begin
+    desc_handle <= pd_handle;
+    slot_a_a <= slot_a(shape_in.iso ? pd_n[6:0] : pd_n[34:28]);
+    slot_b_a <= slot_b(shape_in.iso ? pd_n[6:0] : pd_n[34:28]);
+  end
+
+  always_ff @(posedge desc_clk[2]) begin
+    shape <= shape_in;
+    slot_a_b <= slot_a(pd_n[41:35]);
+    slot_b_b <= slot_b(pd_n[41:35]);
+  end
+
+  // Factor words, two factors to a gate
+  for (genvar p = 0; p < 3; p++) begin : g_factor
+    logic [2:0] word_clk;
+
+    for (genvar g = 0; g < 3; g++) begin : g_gate
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (accept),
+        .scan_en (scan_en),
+        .gclk    (word_clk[g])
+      );
+    end
+
+    always_ff @(posedge word_clk[0]) begin
+      fl[2*p +: 2] <= pd_l[48*p +: 48];
+    end
+
+    always_ff @(posedge word_clk[1]) begin
+      fsa[2*p +: 2] <= pd_sa[48*p +: 48];
+    end
+
+    always_ff @(posedge word_clk[2]) begin
+      fsb[2*p +: 2] <= pd_sb[48*p +: 48];
+    end
+  end
+
+  // Operations of the fetch and ring stages. An accept always comes with advance.
+  logic operation_clk;
+
+  clock_gate u_operation_gate (
+    .clk     (clk),
+    .en      (advance),
+    .scan_en (scan_en),
+    .gclk    (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    if (accept) begin
       ring_op <= op1_in;
       ring_info <= fetch_of(shape_in, op1_in);
       ring_factor <= factor_of(shape_in, op1_in);
-      slot_a_a <= slot_a(shape_in.iso ? pd_n[6:0] : pd_n[34:28]);
-      slot_b_a <= slot_b(shape_in.iso ? pd_n[6:0] : pd_n[34:28]);
-      slot_a_b <= slot_a(pd_n[41:35]);
-      slot_b_b <= slot_b(pd_n[41:35]);
-      fetch_valid <= op2_valid_in;
       fetch_op <= op2_in;
       fetch_info <= op2_info;
-    end else if (advance) begin
-      ring_valid <= fetch_valid;
+    end else begin
       ring_op <= fetch_op;
       ring_info <= fetch_info;
       ring_factor <= factor_of(shape, fetch_op);
-      fetch_valid <= next_fetch_valid;
       fetch_op <= next_fetch;
       fetch_info <= next_info;
     end
@@ -574,137 +617,214 @@ module row_planner #(
   // Divide the triangle's doubled steps by three, seven bits a cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      div_word <= '0;
-      div_rem <= '0;
       div_count <= 3'd0;
       div_busy <= 1'b0;
     end else if (accept) begin
-      div_word[0] <= {3'd0, pd_l[4*24 +: 24], 1'b0};
-      div_word[1] <= {3'd0, pd_sa[4*24 +: 24], 1'b0};
-      div_word[2] <= {3'd0, pd_sb[4*24 +: 24], 1'b0};
-      div_rem <= '0;
       div_count <= 3'd0;
       div_busy <= shape_in.triangle & (shape_in.rings != 6'd0);
     end else if (div_busy) begin
-      for (int k = 0; k < 3; k++) begin
-        logic [1:0] rem;
-        logic [27:0] word;
-        logic [2:0] t;
-        rem = div_rem[k];
-        word = div_word[k];
-        for (int b = 0; b < 7; b++) begin
-          t = {rem, word[27]};
-          word = {word[26:0], t >= 3'd3};
-          rem = (t >= 3'd3) ? 2'(t - 3'd3) : t[1:0];
-        end
-        div_word[k] <= word;
-        div_rem[k] <= rem;
-      end
       div_count <= div_count + 3'd1;
       div_busy <= (div_count != 3'd3);
     end
   end
 
+  logic [2:0][27:0] div_word_in;
+  logic [2:0][1:0]  div_rem_in;
+  logic [1:0]       divide_clk;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [1:0] rem;
+      logic [27:0] word;
+      logic [2:0] t;
+      rem = div_rem[k];
+      word = div_word[k];
+      for (int b = 0; b < 7; b++) begin
+        t = {rem, word[27]};
+        word = {word[26:0], t >= 3'd3};
+        rem = (t >= 3'd3) ? 2'(t - 3'd3) : t[1:0];
+      end
+      div_word_in[k] = word;
+      div_rem_in[k] = rem;
+    end
+
+    // Load the doubled steps of a new patch
+    if (accept) begin
+      div_word_in[0] = {3'd0, pd_l[4*24 +: 24], 1'b0};
+      div_word_in[1] = {3'd0, pd_sa[4*24 +: 24], 1'b0};
+      div_word_in[2] = {3'd0, pd_sb[4*24 +: 24], 1'b0};
+      div_rem_in = '0;
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_divide_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (accept | div_busy),
+      .scan_en (scan_en),
+      .gclk    (divide_clk[g])
+    );
+  end
+
+  always_ff @(posedge divide_clk[0]) begin
+    div_word[1:0] <= div_word_in[1:0];
+  end
+
+  always_ff @(posedge divide_clk[1]) begin
+    div_word[2] <= div_word_in[2];
+    div_rem <= div_rem_in;
+  end
+
   // Ring values for the ring stage's operation
-  always_ff @(posedge clk) begin
+  logic        ring_start;
+  logic        ring_load;
+  logic [23:0] lo_a_in;
+  logic [23:0] next_a_in;
+  logic [23:0] hi_a_in;
+  logic [23:0] lo_b_in;
+  logic [23:0] next_b_in;
+  logic [23:0] hi_b_in;
+  logic [2:0]  ring_clk;
+
+  assign ring_start = (fetch_op.kind == OP_ROW) & (fetch_op.r == 6'd0);
+  assign ring_load = accept | (advance & fetch_valid & (ring_start | (fetch_op.r != ring_op.r)));
+
+  always_comb begin
+    logic [5:0][6:0] n;
+    logic [5:0][23:0] l;
+    logic [5:0][23:0] sa;
+    logic [5:0][23:0] sb;
     logic [2:0] fa;
     logic [6:0] na;
     logic [6:0] nb;
-    logic [1:0] k0;
     logic [1:0] k1;
     logic [1:0] kh;
-    if (rst) begin
-      lo_a <= 24'd0;
-      next_a <= 24'd0;
-      hi_a <= 24'd0;
-      lo_b <= 24'd0;
-      next_b <= 24'd0;
-      hi_b <= 24'd0;
-      third <= 24'd0;
-      third_rem <= 2'd0;
-      third_pending <= 1'b0;
-    end else if (accept) begin
+    logic [23:0] s0;
+    logic [23:0] s1;
+    logic [23:0] sh;
+    n = pd_n;
+    l = pd_l;
+    sa = pd_sa;
+    sb = pd_sb;
+    fa = shape.iso ? 3'd0 : 3'd4;
+    na = fn[fa];
+    nb = fn[5];
+    k1 = 2'd0;
+    kh = 2'd0;
+    s0 = 24'd0;
+    s1 = 24'd0;
+    sh = 24'd0;
+    if (accept) begin
       // Start at ring 1 (line 1), or at ring 0 of wedge 1 when wedge 0 has one ring
-      logic [5:0][6:0] n;
-      logic [5:0][23:0] l;
-      logic [5:0][23:0] sa;
-      logic [5:0][23:0] sb;
-      logic [23:0] s0;
-      logic [23:0] s1;
-      logic [23:0] sh;
-      n = pd_n;
-      l = pd_l;
-      sa = pd_sa;
-      sb = pd_sb;
       fa = shape_in.iso ? 3'd0 : 3'd4;
       if (op1_in.r == 6'd0) begin
-        lo_a <= 24'd0;
-        next_a <= step_of(kind_first(n[fa]), l[fa], sa[fa], sb[fa]);
-        hi_a <= ONE;
-        lo_b <= 24'd0;
-        next_b <= step_of(kind_first(n[5]), l[5], sa[5], sb[5]);
-        hi_b <= ONE;
+        lo_a_in = 24'd0;
+        next_a_in = step_of(kind_first(n[fa]), l[fa], sa[fa], sb[fa]);
+        hi_a_in = ONE;
+        lo_b_in = 24'd0;
+        next_b_in = step_of(kind_first(n[5]), l[5], sa[5], sb[5]);
+        hi_b_in = ONE;
       end else begin
         s0 = step_of(kind_first(n[fa]), l[fa], sa[fa], sb[fa]);
         s1 = step_of(kind_second(n[fa]), l[fa], sa[fa], sb[fa]);
         sh = step_of(kind_last(n[fa]), l[fa], sa[fa], sb[fa]);
-        lo_a <= s0;
-        next_a <= s0 + s1;
-        hi_a <= ONE - sh;
+        lo_a_in = s0;
+        next_a_in = s0 + s1;
+        hi_a_in = ONE - sh;
         s0 = step_of(kind_first(n[5]), l[5], sa[5], sb[5]);
         s1 = step_of(kind_second(n[5]), l[5], sa[5], sb[5]);
         sh = step_of(kind_last(n[5]), l[5], sa[5], sb[5]);
-        lo_b <= s0;
-        next_b <= s0 + s1;
-        hi_b <= ONE - sh;
+        lo_b_in = s0;
+        next_b_in = s0 + s1;
+        hi_b_in = ONE - sh;
       end
+    end else if (ring_start) begin
+      lo_a_in = 24'd0;
+      next_a_in = step_of(kind_first(na), fl[fa], fsa[fa], fsb[fa]);
+      hi_a_in = ONE;
+      lo_b_in = 24'd0;
+      next_b_in = step_of(kind_first(nb), fl[5], fsa[5], fsb[5]);
+      hi_b_in = ONE;
+    end else begin
+      // The step below position n - r is short a when r is slot b, and short b when r is slot a
+      k1 = kind_at(na == 7'd1, slot_a_a, slot_b_a, {1'b0, ring_op.r} + 7'd1);
+      kh = kind_at(na == 7'd1, slot_b_a, slot_a_a, {1'b0, ring_op.r});
+      lo_a_in = next_a;
+      next_a_in = next_a + step_of(k1, fl[fa], fsa[fa], fsb[fa]);
+      hi_a_in = hi_a - step_of(kh, fl[fa], fsa[fa], fsb[fa]);
+      k1 = kind_at(nb == 7'd1, slot_a_b, slot_b_b, {1'b0, ring_op.r} + 7'd1);
+      kh = kind_at(nb == 7'd1, slot_b_b, slot_a_b, {1'b0, ring_op.r});
+      lo_b_in = next_b;
+      next_b_in = next_b + step_of(k1, fl[5], fsa[5], fsb[5]);
+      hi_b_in = hi_b - step_of(kh, fl[5], fsa[5], fsb[5]);
+    end
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_ring_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (ring_load),
+      .scan_en (scan_en),
+      .gclk    (ring_clk[g])
+    );
+  end
+
+  always_ff @(posedge ring_clk[0]) begin
+    lo_a <= lo_a_in;
+    next_a <= next_a_in;
+  end
+
+  always_ff @(posedge ring_clk[1]) begin
+    hi_a <= hi_a_in;
+    lo_b <= lo_b_in;
+  end
+
+  always_ff @(posedge ring_clk[2]) begin
+    next_b <= next_b_in;
+    hi_b <= hi_b_in;
+  end
+
+  // Third of the triangle's ring, once the divider has finished
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      third_pending <= 1'b0;
+    end else if (accept) begin
+      third_pending <= shape_in.triangle & (op1_in.r != 6'd0);
+    end else if (third_pending & ~div_busy) begin
+      third_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] fa;
+    logic [6:0] na;
+    logic [1:0] k0;
+    if (accept) begin
       third <= 24'd0;
       third_rem <= 2'd0;
-      third_pending <= shape_in.triangle & (op1_in.r != 6'd0);
     end else begin
       fa = shape.iso ? 3'd0 : 3'd4;
       na = fn[fa];
-      nb = fn[5];
       if (third_pending & ~div_busy) begin
         // The divider has finished while the ring stage waits at ring 1 of wedge 0
         k0 = kind_at(na == 7'd1, slot_a_a, slot_b_a, 7'd0);
         third <= (k0 == 2'd1) ? div_word[1][23:0] : ((k0 == 2'd2) ? div_word[2][23:0] : div_word[0][23:0]);
         third_rem <= (k0 == 2'd1) ? div_rem[1] : ((k0 == 2'd2) ? div_rem[2] : div_rem[0]);
-        third_pending <= 1'b0;
       end
       if (advance & fetch_valid) begin
-        if ((fetch_op.kind == OP_ROW) & (fetch_op.r == 6'd0)) begin
-          lo_a <= 24'd0;
-          next_a <= step_of(kind_first(na), fl[fa], fsa[fa], fsb[fa]);
-          hi_a <= ONE;
-          lo_b <= 24'd0;
-          next_b <= step_of(kind_first(nb), fl[5], fsa[5], fsb[5]);
-          hi_b <= ONE;
+        if (ring_start) begin
           third <= 24'd0;
           third_rem <= 2'd0;
-        end else if (fetch_op.r != ring_op.r) begin
-          // The step below position n - r is short a when r is slot b, and short b when r is slot a
-          k1 = kind_at(na == 7'd1, slot_a_a, slot_b_a, {1'b0, ring_op.r} + 7'd1);
-          kh = kind_at(na == 7'd1, slot_b_a, slot_a_a, {1'b0, ring_op.r});
-          lo_a <= next_a;
-          next_a <= next_a + step_of(k1, fl[fa], fsa[fa], fsb[fa]);
-          hi_a <= hi_a - step_of(kh, fl[fa], fsa[fa], fsb[fa]);
-          k1 = kind_at(nb == 7'd1, slot_a_b, slot_b_b, {1'b0, ring_op.r} + 7'd1);
-          kh = kind_at(nb == 7'd1, slot_b_b, slot_a_b, {1'b0, ring_op.r});
-          lo_b <= next_b;
-          next_b <= next_b + step_of(k1, fl[5], fsa[5], fsb[5]);
-          hi_b <= hi_b - step_of(kh, fl[5], fsa[5], fsb[5]);
-          if (shape.triangle) begin
-            logic [23:0] q;
-            logic [1:0] m;
-            logic [2:0] sum;
-            k0 = kind_at(na == 7'd1, slot_a_a, slot_b_a, {1'b0, ring_op.r});
-            q = (k0 == 2'd1) ? div_word[1][23:0] : ((k0 == 2'd2) ? div_word[2][23:0] : div_word[0][23:0]);
-            m = (k0 == 2'd1) ? div_rem[1] : ((k0 == 2'd2) ? div_rem[2] : div_rem[0]);
-            sum = {1'b0, third_rem} + {1'b0, m};
-            third <= third + q + {23'd0, sum >= 3'd3};
-            third_rem <= (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-          end
+        end else if ((fetch_op.r != ring_op.r) & shape.triangle) begin
+          logic [23:0] q;
+          logic [1:0] m;
+          logic [2:0] sum;
+          k0 = kind_at(na == 7'd1, slot_a_a, slot_b_a, {1'b0, ring_op.r});
+          q = (k0 == 2'd1) ? div_word[1][23:0] : ((k0 == 2'd2) ? div_word[2][23:0] : div_word[0][23:0]);
+          m = (k0 == 2'd1) ? div_rem[1] : ((k0 == 2'd2) ? div_rem[2] : div_rem[0]);
+          sum = {1'b0, third_rem} + {1'b0, m};
+          third <= third + q + {23'd0, sum >= 3'd3};
+          third_rem <= (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
         end
       end
     end
@@ -1027,31 +1147,66 @@ module row_planner #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_bank <= 2'd0;
-    end else begin
-      read_bank <= read_pick.bank;
-    end
+    read_bank <= read_pick.bank;
   end
 
   // Plan stage register
   always_ff @(posedge clk) begin
     if (rst) begin
       plan_valid <= 1'b0;
-      plan <= '0;
-      read_e <= '0;
-      read_z <= '0;
     end else if (accept) begin
       plan_valid <= 1'b1;
-      plan <= op0_plan;
     end else if (advance) begin
       plan_valid <= ring_valid;
-      plan <= geometry;
-      read_e <= rc_rd[64*read_bank +: 48];
-      read_z <= rc_rd[47:0];
     end else if (taken) begin
       plan_valid <= 1'b0;
     end
+  end
+
+  // Gate the plan in even slices
+  localparam int PLAN_BITS = $bits(plan_t);
+  localparam int PLAN_GATES = (PLAN_BITS + 63) / 64;
+  localparam int PLAN_SLICE = (PLAN_BITS + PLAN_GATES - 1) / PLAN_GATES;
+
+  plan_t plan_in;
+
+  assign plan_in = accept ? op0_plan : geometry;
+
+  for (genvar s = 0; s < PLAN_GATES; s++) begin : g_plan
+    localparam int LOW = PLAN_SLICE * s;
+    localparam int HIGH = (LOW + PLAN_SLICE < PLAN_BITS) ? LOW + PLAN_SLICE - 1 : PLAN_BITS - 1;
+    logic slice_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (advance),
+      .scan_en (scan_en),
+      .gclk    (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      plan[HIGH:LOW] <= plan_in[HIGH:LOW];
+    end
+  end
+
+  // Cache corners for the ring stage's operation
+  logic [1:0] read_clk;
+
+  for (genvar g = 0; g < 2; g++) begin : g_read_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (advance & ~accept),
+      .scan_en (scan_en),
+      .gclk    (read_clk[g])
+    );
+  end
+
+  always_ff @(posedge read_clk[0]) begin
+    read_e <= rc_rd[64*read_bank +: 48];
+  end
+
+  always_ff @(posedge read_clk[1]) begin
+    read_z <= rc_rd[47:0];
   end
 
   // ---------------------------------------------------------------------------------------
@@ -1266,8 +1421,9 @@ module row_planner #(
 
   // Center entry writes: resent innermost corners, then the rows' own corners
   always_comb begin
+    // Entries without a write are held by their clock gates
     center_we = 4'd0;
-    center_wd = center;
+    center_wd = '0;
     if (plan.kind == OP_STITCH) begin
       for (int i = 0; i < 3; i++) begin
         if (resend[i]) begin
@@ -1459,57 +1615,69 @@ module row_planner #(
   always_ff @(posedge clk) begin
     if (rst) begin
       patch_open <= 1'b0;
-      patch_info <= '0;
       patch_grow <= 1'b0;
       patch_close <= 1'b0;
-      patch_length <= 16'd0;
     end else begin
       patch_open <= plan_done & plan.first_op;
-      patch_info <= {desc_tag, desc_handle, desc_domain == 2'd2};
       patch_grow <= plan_go;
       patch_close <= plan_done & plan.last_op;
-      patch_length <= pos_next;
     end
   end
 
-  // Planner state
   always_ff @(posedge clk) begin
+    patch_info <= {desc_tag, desc_handle, desc_domain == 2'd2};
+    patch_length <= pos_next;
+  end
+
+  // Planner position and phase
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk     (clk),
+    .en      (plan_go | rst),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (rst) begin
       pos <= 16'd0;
       pos_limit <= -17'sd113;
-      edge_next <= '0;
-      zero_next <= '0;
-      start_pos <= 16'd0;
-      near_entry <= '0;
-      inner_entry <= '0;
-      center <= '0;
-      row0_start <= 16'd0;
-      row1_start <= 16'd0;
       stitch_phase <= 1'b0;
-      cmd_seen <= 1'b0;
-      patch_tag <= 8'd0;
-      patch_lines <= 1'b0;
-      patch_parity <= 1'b0;
-      patch_seq <= 2'd0;
       patch_live <= 1'b0;
-    end else if (plan_go) begin
+    end else begin
       pos <= pos_next;
       pos_limit <= limit_next;
-      edge_next <= upd[1];
-      zero_next <= upd[3];
-      for (int i = 0; i < 4; i++) begin
-        if (center_we[i]) begin
-          center[i] <= center_wd[i];
-        end
+      stitch_phase <= (plan.kind == OP_STITCH) & ~stitch_phase;
+      patch_live <= ~plan_done | ~plan.last_op;
+    end
+  end
+
+  // Patch count and command state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_seen <= 1'b0;
+      patch_parity <= 1'b0;
+      patch_seq <= 2'd0;
+    end else if (plan_go) begin
+      if (plan.first_op) begin
+        patch_parity <= ~patch_parity;
+        patch_seq <= patch_seq + 2'd1;
       end
-      if (plan.kind == OP_ROW) begin
-        case (plan.put_last)
-          PUT_START: start_pos <= last_corner.pos;
-          PUT_NEAR: near_entry <= last_corner;
-          PUT_INNER: inner_entry <= last_corner;
-          default: begin
-          end
-        endcase
+      if (cmd_kind != CMD_LIST) begin
+        cmd_seen <= 1'b1;
+      end
+      if (plan.first_op & (cmd_kind == CMD_LIST)) begin
+        cmd_seen <= 1'b0;
+      end
+    end
+  end
+
+  // Ring 0 and row starts, and the patch tag
+  always_ff @(posedge clk) begin
+    if (plan_go) begin
+      if ((plan.kind == OP_ROW) & (plan.put_last == PUT_START)) begin
+        start_pos <= last_corner.pos;
       end
       if (plan.mark_row0) begin
         row0_start <= pos_after;
@@ -1520,18 +1688,70 @@ module row_planner #(
       if (plan.first_op) begin
         patch_tag <= desc_tag;
         patch_lines <= (desc_domain == 2'd2);
-        patch_parity <= ~patch_parity;
-        patch_seq <= patch_seq + 2'd1;
       end
-      stitch_phase <= (plan.kind == OP_STITCH) & ~stitch_phase;
-      if (cmd_kind != CMD_LIST) begin
-        cmd_seen <= 1'b1;
-      end
-      if (plan.first_op & (cmd_kind == CMD_LIST)) begin
-        cmd_seen <= 1'b0;
-      end
-      patch_live <= ~plan_done | ~plan.last_op;
     end
+  end
+
+  // Gate the plan's data registers: next corners, command register and resend base
+  logic [4:0] go_clk;
+
+  for (genvar g = 0; g < 5; g++) begin : g_go_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (plan_go),
+      .scan_en (scan_en),
+      .gclk    (go_clk[g])
+    );
+  end
+
+  always_ff @(posedge go_clk[0]) begin
+    edge_next <= upd[1];
+  end
+
+  always_ff @(posedge go_clk[1]) begin
+    zero_next <= upd[3];
+  end
+
+  // Center entries, one gate each
+  for (genvar i = 0; i < 4; i++) begin : g_center
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (plan_go & center_we[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      center[i] <= center_wd[i];
+    end
+  end
+
+  // Corners of the two rings next to the innermost one
+  logic near_clk;
+  logic inner_clk;
+
+  clock_gate u_near_gate (
+    .clk     (clk),
+    .en      (plan_go & (plan.kind == OP_ROW) & (plan.put_last == PUT_NEAR)),
+    .scan_en (scan_en),
+    .gclk    (near_clk)
+  );
+
+  clock_gate u_inner_gate (
+    .clk     (clk),
+    .en      (plan_go & (plan.kind == OP_ROW) & (plan.put_last == PUT_INNER)),
+    .scan_en (scan_en),
+    .gclk    (inner_clk)
+  );
+
+  always_ff @(posedge near_clk) begin
+    near_entry <= last_corner;
+  end
+
+  always_ff @(posedge inner_clk) begin
+    inner_entry <= last_corner;
   end
 
   // Resends and cache writes, one cycle after the plan
@@ -1539,26 +1759,11 @@ module row_planner #(
     if (rst) begin
       res_count <= 3'd0;
       res_done <= 2'd0;
-      res_base <= 10'd0;
-      res_parity <= 1'b0;
-      res_uv <= '0;
       wr_valid <= 2'd0;
-      wr_bank <= '0;
-      wr_ring <= 6'd0;
-      wr_data <= '0;
     end else begin
       if (plan_go) begin
         res_count <= n_res;
         res_done <= 2'd0;
-        res_base <= pos_now[9:0];
-        res_parity <= plan.first_op ? ~patch_parity : patch_parity;
-        for (int i = 0; i < 4; i++) begin
-          logic [1:0] k;
-          k = res_index[i][1:0];
-          if (resend[i]) begin
-            res_uv[k] <= {upd[i].v, upd[i].u};
-          end
-        end
       end else if ((res_count != {1'b0, res_done}) & resend_space) begin
         res_done <= res_done + 2'd2;
         if (res_count <= {1'b0, res_done} + 3'd2) begin
@@ -1570,12 +1775,65 @@ module row_planner #(
       if (plan_go & (plan.kind == OP_ROW)) begin
         wr_valid[0] <= (plan.put_first == 2'd2);
         wr_valid[1] <= (plan.put_last == PUT_CACHE);
-        wr_bank <= plan.bank_last;
-        wr_ring <= plan.r;
-        wr_data[0] <= first_corner;
-        wr_data[1] <= last_corner;
       end
     end
+  end
+
+  always_ff @(posedge go_clk[3]) begin
+    res_base <= pos_now[9:0];
+    res_parity <= plan.first_op ? ~patch_parity : patch_parity;
+  end
+
+  // Resent coordinates by queue slot
+  logic [3:0]       res_uv_we;
+  logic [3:0][31:0] res_uv_in;
+
+  always_comb begin
+    res_uv_we = 4'd0;
+    res_uv_in = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (resend[i]) begin
+        res_uv_we[res_index[i][1:0]] = 1'b1;
+        res_uv_in[res_index[i][1:0]] = {upd[i].v, upd[i].u};
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_res_uv
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (plan_go & res_uv_we[k]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      res_uv[k] <= res_uv_in[k];
+    end
+  end
+
+  // Cache write corners
+  logic [1:0] write_clk;
+
+  for (genvar g = 0; g < 2; g++) begin : g_write_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (plan_go & (plan.kind == OP_ROW)),
+      .scan_en (scan_en),
+      .gclk    (write_clk[g])
+    );
+  end
+
+  always_ff @(posedge write_clk[0]) begin
+    wr_ring <= plan.r;
+    wr_data[0] <= first_corner;
+  end
+
+  always_ff @(posedge write_clk[1]) begin
+    wr_bank <= plan.bank_last;
+    wr_data[1] <= last_corner;
   end
 
   // Resend pushes: two a cycle in position order
@@ -1628,61 +1886,48 @@ module row_planner #(
   always_ff @(posedge clk) begin
     if (rst) begin
       creg_valid <= 1'b0;
-      creg_kind <= 2'd0;
-      creg_list <= '0;
-      creg_low_a <= 16'd0;
-      creg_low_b <= 16'd0;
-      creg_high_a <= 16'd0;
-      creg_high_b <= 16'd0;
-      creg_first <= 1'b0;
-      creg_last <= 1'b0;
-      creg_tag <= 8'd0;
-      creg_lines <= 1'b0;
-      creg_floor <= 16'd0;
-      last_pos <= 16'd0;
     end else begin
       if (creg_moves) begin
         creg_valid <= 1'b0;
       end
       if (plan_go) begin
-        logic [16:0] bound;
-        // A list names corners checked in this operation or the one before
-        bound = plan.first_op ? 17'h1ff80 : ({1'b0, last_pos} - 17'd112);
-        last_pos <= pos_now;
         creg_valid <= 1'b1;
-        creg_kind <= cmd_kind;
-        creg_list <= list_b;
-        creg_low_a <= low_a;
-        creg_low_b <= low_b;
-        creg_high_a <= high_a;
-        creg_high_b <= high_b;
-        creg_first <= (cmd_kind != CMD_LIST) & (plan.first_op | ~cmd_seen);
-        creg_last <= plan.last_cmd & (cmd_kind != CMD_LIST);
-        creg_tag <= plan.first_op ? desc_tag : patch_tag;
-        creg_lines <= plan.first_op ? (desc_domain == 2'd2) : patch_lines;
-        creg_floor <= bound[16] ? 16'd0 : bound[15:0];
       end
     end
+  end
+
+  always_ff @(posedge go_clk[2]) begin
+    creg_kind <= cmd_kind;
+    creg_list <= list_b;
+    creg_first <= (cmd_kind != CMD_LIST) & (plan.first_op | ~cmd_seen);
+    creg_last <= plan.last_cmd & (cmd_kind != CMD_LIST);
+    creg_tag <= plan.first_op ? desc_tag : patch_tag;
+    creg_lines <= plan.first_op ? (desc_domain == 2'd2) : patch_lines;
+  end
+
+  always_ff @(posedge go_clk[3]) begin
+    creg_low_a <= low_a;
+    creg_low_b <= low_b;
+    creg_high_a <= high_a;
+  end
+
+  always_ff @(posedge go_clk[4]) begin
+    logic [16:0] bound;
+    // A list names corners checked in this operation or the one before
+    bound = plan.first_op ? 17'h1ff80 : ({1'b0, last_pos} - 17'd112);
+    last_pos <= pos_now;
+    creg_high_b <= high_b;
+    creg_floor <= bound[16] ? 16'd0 : bound[15:0];
   end
 
   // List queue
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_queue <= '0;
       list_count <= '0;
       list_read <= '0;
       list_write <= '0;
     end else begin
       if (creg_moves) begin
-        list_queue[list_write].kind <= creg_kind;
-        list_queue[list_write].tag <= creg_tag;
-        list_queue[list_write].first <= creg_first;
-        list_queue[list_write].last <= creg_last;
-        list_queue[list_write].lines <= creg_lines;
-        list_queue[list_write].list <= creg_list;
-        list_queue[list_write].low <= (creg_low_a < creg_low_b) ? creg_low_a : creg_low_b;
-        list_queue[list_write].high <= (creg_high_a > creg_high_b) ? creg_high_a : creg_high_b;
-        list_queue[list_write].floor <= creg_floor;
         list_write <= QB'((int'(list_write) + 1) % CMDS);
       end
       if (list_pop) begin
@@ -1692,17 +1937,53 @@ module row_planner #(
     end
   end
 
+  localparam int QUEUE_BITS = $bits(queued_t);
+  localparam int QUEUE_SPLIT = QUEUE_BITS / 2;
+
+  queued_t queue_in;
+
+  // Form the entry from the command register
+  always_comb begin
+    queue_in.kind = creg_kind;
+    queue_in.tag = creg_tag;
+    queue_in.first = creg_first;
+    queue_in.last = creg_last;
+    queue_in.lines = creg_lines;
+    queue_in.list = creg_list;
+    queue_in.low = (creg_low_a < creg_low_b) ? creg_low_a : creg_low_b;
+    queue_in.high = (creg_high_a > creg_high_b) ? creg_high_a : creg_high_b;
+    queue_in.floor = creg_floor;
+  end
+
+  // Gate each queue entry in two halves
+  for (genvar i = 0; i < CMDS; i++) begin : g_queue
+    logic [1:0] entry_clk;
+
+    for (genvar g = 0; g < 2; g++) begin : g_gate
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (creg_moves & (list_write == QB'(i))),
+        .scan_en (scan_en),
+        .gclk    (entry_clk[g])
+      );
+    end
+
+    always_ff @(posedge entry_clk[0]) begin
+      list_queue[i][QUEUE_SPLIT-1:0] <= queue_in[QUEUE_SPLIT-1:0];
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      list_queue[i][QUEUE_BITS-1:QUEUE_SPLIT] <= queue_in[QUEUE_BITS-1:QUEUE_SPLIT];
+    end
+  end
+
   // Strip command register: A is the list popped before
   assign list_head = list_queue[list_read];
   assign list_pop = (list_count != '0) & ((list_head.kind == CMD_LIST) | ~cmd.valid | (sc_valid & sc_ready));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd <= '0;
-      prev_list <= '0;
-      prev_low <= 16'd0;
-      prev_high <= 16'd0;
-      prev_tag <= 8'd0;
+      cmd.valid <= 1'b0;
       prev_live <= 1'b0;
     end else begin
       if (sc_valid & sc_ready) begin
@@ -1711,24 +1992,76 @@ module row_planner #(
       if (list_pop) begin
         if (list_head.kind != CMD_LIST) begin
           cmd.valid <= 1'b1;
-          cmd.kind <= list_head.kind;
-          cmd.tag <= list_head.tag;
-          cmd.first <= list_head.first;
-          cmd.last <= list_head.last;
-          cmd.lines <= list_head.lines;
-          cmd.a <= (list_head.kind == CMD_STRIP) ? prev_list
-                   : ((list_head.kind == CMD_LINE) ? list_head.list : list_t'('0));
-          cmd.b <= (list_head.kind == CMD_STRIP) ? list_head.list : list_t'('0);
-          cmd.oldest <= ((list_head.kind == CMD_STRIP) & (prev_low < list_head.low)) ? prev_low : list_head.low;
-          cmd.newest <= ((list_head.kind == CMD_STRIP) & (prev_high > list_head.high)) ? prev_high : list_head.high;
         end
-        prev_list <= list_head.list;
-        prev_low <= list_head.low;
-        prev_high <= list_head.high;
-        prev_tag <= list_head.tag;
         prev_live <= ~list_head.last;
       end
     end
+  end
+
+  // Command fields below the valid bit, gated in even slices
+  localparam int CMD_BITS = $bits(command_t) - 1;
+  localparam int CMD_GATES = (CMD_BITS + 63) / 64;
+  localparam int CMD_SLICE = (CMD_BITS + CMD_GATES - 1) / CMD_GATES;
+
+  // The load value's valid bit is not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  command_t cmd_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic     cmd_load;
+
+  assign cmd_load = list_pop & (list_head.kind != CMD_LIST);
+
+  always_comb begin
+    cmd_in.valid = 1'b1;
+    cmd_in.kind = list_head.kind;
+    cmd_in.tag = list_head.tag;
+    cmd_in.first = list_head.first;
+    cmd_in.last = list_head.last;
+    cmd_in.lines = list_head.lines;
+    cmd_in.a = (list_head.kind == CMD_STRIP) ? prev_list
+               : ((list_head.kind == CMD_LINE) ? list_head.list : list_t'('0));
+    cmd_in.b = (list_head.kind == CMD_STRIP) ? list_head.list : list_t'('0);
+    cmd_in.oldest = ((list_head.kind == CMD_STRIP) & (prev_low < list_head.low)) ? prev_low : list_head.low;
+    cmd_in.newest = ((list_head.kind == CMD_STRIP) & (prev_high > list_head.high)) ? prev_high : list_head.high;
+  end
+
+  for (genvar s = 0; s < CMD_GATES; s++) begin : g_cmd
+    localparam int LOW = CMD_SLICE * s;
+    localparam int HIGH = (LOW + CMD_SLICE < CMD_BITS) ? LOW + CMD_SLICE - 1 : CMD_BITS - 1;
+    logic slice_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (cmd_load),
+      .scan_en (scan_en),
+      .gclk    (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      cmd[HIGH:LOW] <= cmd_in[HIGH:LOW];
+    end
+  end
+
+  // List popped before, for the next strip
+  logic [1:0] prev_clk;
+
+  for (genvar g = 0; g < 2; g++) begin : g_prev_gate
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (list_pop),
+      .scan_en (scan_en),
+      .gclk    (prev_clk[g])
+    );
+  end
+
+  always_ff @(posedge prev_clk[0]) begin
+    prev_list <= list_head.list;
+  end
+
+  always_ff @(posedge prev_clk[1]) begin
+    prev_low <= list_head.low;
+    prev_high <= list_head.high;
+    prev_tag <= list_head.tag;
   end
 
   assign sc_valid = cmd.valid;
@@ -1767,41 +2100,38 @@ module row_planner #(
   logic [15:0] floor_low_c;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      floor_valid_a <= 1'b0;
+      seq_floor_valid <= 1'b0;
+    end else begin
+      floor_valid_a <= cmd.valid | prev_live | (list_count != '0) | creg_valid | patch_live;
+      seq_floor_valid <= floor_valid_a;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     logic [7:0] head;
     logic [15:0] c_plan;
     logic [15:0] c_creg;
     logic [15:0] c_list;
     logic [15:0] c_prev;
     logic [16:0] plan_bound;
-    if (rst) begin
-      floor_valid_a <= 1'b0;
-      floor_tag_a <= 8'd0;
-      floor_low_a <= 16'd0;
-      floor_low_b <= 16'd0;
-      floor_low_c <= 16'd0;
-      seq_floor_valid <= 1'b0;
-      seq_floor_tag <= 8'd0;
-      seq_floor <= 16'd0;
+    plan_bound = {1'b0, last_pos} - 17'd112;
+    head = cmd.valid ? cmd.tag : (prev_live ? prev_tag
+           : ((list_count != '0) ? list_head.tag : (creg_valid ? creg_tag : patch_tag)));
+    c_plan = (patch_live & (patch_tag == head)) ? (plan_bound[16] ? 16'd0 : plan_bound[15:0]) : 16'hffff;
+    c_creg = (creg_valid & (creg_tag == head)) ? creg_floor : 16'hffff;
+    c_list = ((list_count != '0) & (list_head.tag == head)) ? list_head.floor : 16'hffff;
+    c_prev = (prev_live & (prev_tag == head)) ? prev_low : 16'hffff;
+    floor_tag_a <= head;
+    floor_low_a <= (c_plan < c_creg) ? c_plan : c_creg;
+    floor_low_b <= (c_list < c_prev) ? c_list : c_prev;
+    floor_low_c <= cmd.valid ? cmd.oldest : 16'hffff;
+    seq_floor_tag <= floor_tag_a;
+    if ((floor_low_a < floor_low_b) & (floor_low_a < floor_low_c)) begin
+      seq_floor <= floor_low_a;
     end else begin
-      plan_bound = {1'b0, last_pos} - 17'd112;
-      head = cmd.valid ? cmd.tag : (prev_live ? prev_tag
-             : ((list_count != '0) ? list_head.tag : (creg_valid ? creg_tag : patch_tag)));
-      c_plan = (patch_live & (patch_tag == head)) ? (plan_bound[16] ? 16'd0 : plan_bound[15:0]) : 16'hffff;
-      c_creg = (creg_valid & (creg_tag == head)) ? creg_floor : 16'hffff;
-      c_list = ((list_count != '0) & (list_head.tag == head)) ? list_head.floor : 16'hffff;
-      c_prev = (prev_live & (prev_tag == head)) ? prev_low : 16'hffff;
-      floor_valid_a <= cmd.valid | prev_live | (list_count != '0) | creg_valid | patch_live;
-      floor_tag_a <= head;
-      floor_low_a <= (c_plan < c_creg) ? c_plan : c_creg;
-      floor_low_b <= (c_list < c_prev) ? c_list : c_prev;
-      floor_low_c <= cmd.valid ? cmd.oldest : 16'hffff;
-      seq_floor_valid <= floor_valid_a;
-      seq_floor_tag <= floor_tag_a;
-      if ((floor_low_a < floor_low_b) & (floor_low_a < floor_low_c)) begin
-        seq_floor <= floor_low_a;
-      end else begin
-        seq_floor <= (floor_low_b < floor_low_c) ? floor_low_b : floor_low_c;
-      end
+      seq_floor <= (floor_low_b < floor_low_c) ? floor_low_b : floor_low_c;
     end
   end
 

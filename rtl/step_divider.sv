@@ -1,7 +1,6 @@
 // Full-step divider, four quotient bits a cycle
 module step_divider (
   input  logic        clk,
-  input  logic        rst,
   input  logic        scan_en,
   input  logic        load,
   input  logic        advance,
@@ -60,26 +59,40 @@ module step_divider (
   assign product = excess * quotient[3:0];
   assign partial_next = {partial, 4'd0} - {10'd0, product, 1'b0};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      remainder <= '0;
-      quotient <= '0;
-      partial <= '0;
-      divisor_held <= '0;
-      divisor3_held <= '0;
-      segments_held <= '0;
-    end else if (load) begin
+  // Gate the running state and the held operands
+  logic step_clk;
+  logic hold_clk;
+
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (load | advance),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (load) begin
       remainder <= START;
       quotient <= '0;
       partial <= '0;
-      divisor_held <= divisor;
-      divisor3_held <= divisor3;
-      segments_held <= segments;
-    end else if (advance) begin
+    end else begin
       remainder <= remainder_next;
       quotient <= quotient_next[19:0];
       partial <= partial_next[16:0];
     end
+  end
+
+  always_ff @(posedge hold_clk) begin
+    divisor_held <= divisor;
+    divisor3_held <= divisor3;
+    segments_held <= segments;
   end
 
 endmodule

@@ -194,20 +194,10 @@ module vertex_merge #(
     end
   end
 
-  // Output register
+  // Output valid and patch parity
   always_ff @(posedge clk) begin
     if (rst) begin
       vx_valid <= 1'b0;
-      vx_count <= 4'd0;
-      vx_data <= '0;
-      vx_tag <= 8'd0;
-      vx_handle <= 32'd0;
-      vx_first <= 1'b0;
-      vx_last <= 1'b0;
-      vx_lines <= 1'b0;
-      position <= 16'd0;
-      opening <= 1'b1;
-      lane_ptr <= '0;
       parity <= 1'b1;
     end else begin
       if (vx_ready) begin
@@ -215,23 +205,71 @@ module vertex_merge #(
       end
       if (load) begin
         vx_valid <= 1'b1;
-        vx_count <= out_count;
-        vx_data <= out_data;
-        vx_tag <= cur.tag;
-        vx_handle <= cur.handle;
-        vx_lines <= cur.lines;
-        vx_first <= opening;
-        vx_last <= out_last;
-        lane_ptr <= LB'((int'(lane_ptr) + int'(out_lanes)) % LANES);
         if (out_last) begin
-          position <= 16'd0;
-          opening <= 1'b1;
           parity <= ~parity;
-        end else begin
-          position <= position + {12'd0, out_count};
-          opening <= 1'b0;
         end
       end
+    end
+  end
+
+  // Gate the group's side fields and progress
+  logic side_enable;
+  logic side_clock;
+
+  assign side_enable = load | rst;
+
+  clock_gate u_side_gate (
+    .clk     (clk),
+    .en      (side_enable),
+    .scan_en (scan_en),
+    .gclk    (side_clock)
+  );
+
+  // Keep the reset on the tag and handle, which reach the port on beats without vertices
+  always_ff @(posedge side_clock) begin
+    if (rst) begin
+      vx_tag <= 8'd0;
+      vx_handle <= 32'd0;
+      position <= 16'd0;
+      opening <= 1'b1;
+      lane_ptr <= '0;
+    end else begin
+      vx_tag <= cur.tag;
+      vx_handle <= cur.handle;
+      lane_ptr <= LB'((int'(lane_ptr) + int'(out_lanes)) % LANES);
+      if (out_last) begin
+        position <= 16'd0;
+        opening <= 1'b1;
+      end else begin
+        position <= position + {12'd0, out_count};
+        opening <= 1'b0;
+      end
+    end
+  end
+
+  // Gate the vertex slices
+  for (genvar g = 0; g < 4; g++) begin : g_data
+    logic data_clock;
+
+    clock_gate u_data_gate (
+      .clk     (clk),
+      .en      (load),
+      .scan_en (scan_en),
+      .gclk    (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      vx_data[64*g +: 64] <= out_data[64*g +: 64];
+    end
+  end
+
+  // Take the group's count and flags
+  always_ff @(posedge clk) begin
+    if (load) begin
+      vx_count <= out_count;
+      vx_lines <= cur.lines;
+      vx_first <= opening;
+      vx_last <= out_last;
     end
   end
 
@@ -242,26 +280,25 @@ module vertex_merge #(
   always_ff @(posedge clk) begin
     int popped;
     int kept;
+    popped = load ? int'(out_resends) : 0;
+    kept = int'(res_count) - popped;
     if (rst) begin
-      res_entry <= '0;
       res_count <= '0;
     end else begin
-      popped = load ? int'(out_resends) : 0;
-      kept = int'(res_count) - popped;
-      for (int i = 0; i < RESENDS; i++) begin
-        for (int m = 1; m < 4; m++) begin
-          if ((popped == m) & (i + m < RESENDS)) begin
-            res_entry[i] <= res_entry[(i + m) % RESENDS];
-          end
-        end
-        if (resend_push[0] & (i == kept)) begin
-          res_entry[i] <= resend_data[0];
-        end
-        if (resend_push[1] & (i == kept + 1)) begin
-          res_entry[i] <= resend_data[1];
+      res_count <= (RB + 1)'(kept + int'(resend_push[0]) + int'(resend_push[1]));
+    end
+    for (int i = 0; i < RESENDS; i++) begin
+      for (int m = 1; m < 4; m++) begin
+        if ((popped == m) & (i + m < RESENDS)) begin
+          res_entry[i] <= res_entry[(i + m) % RESENDS];
         end
       end
-      res_count <= (RB + 1)'(kept + int'(resend_push[0]) + int'(resend_push[1]));
+      if (resend_push[0] & (i == kept)) begin
+        res_entry[i] <= resend_data[0];
+      end
+      if (resend_push[1] & (i == kept + 1)) begin
+        res_entry[i] <= resend_data[1];
+      end
     end
   end
 
@@ -273,25 +310,24 @@ module vertex_merge #(
   always_ff @(posedge clk) begin
     logic [PB:0] kept;
     logic [PB:0] newest;
+    kept = patch_count - {{PB{1'b0}}, load & out_last};
+    newest = patch_open ? kept : kept - 1'b1;
     if (rst) begin
-      patch <= '0;
       patch_count <= '0;
     end else begin
-      kept = patch_count - {{PB{1'b0}}, load & out_last};
-      newest = patch_open ? kept : kept - 1'b1;
-      for (int i = 0; i < PATCHES; i++) begin
-        if (load & out_last & (i + 1 < PATCHES)) begin
-          patch[i] <= patch[(i + 1) % PATCHES];
-        end
-        if (patch_open & (kept == (PB + 1)'(i))) begin
-          patch[i] <= {patch_info, 16'd0, 1'b0};
-        end
-        if (patch_grow & (newest == (PB + 1)'(i))) begin
-          patch[i].length <= patch_length;
-          patch[i].closed <= patch_close;
-        end
-      end
       patch_count <= kept + {{PB{1'b0}}, patch_open};
+    end
+    for (int i = 0; i < PATCHES; i++) begin
+      if (load & out_last & (i + 1 < PATCHES)) begin
+        patch[i] <= patch[(i + 1) % PATCHES];
+      end
+      if (patch_open & (kept == (PB + 1)'(i))) begin
+        patch[i] <= {patch_info, 16'd0, 1'b0};
+      end
+      if (patch_grow & (newest == (PB + 1)'(i))) begin
+        patch[i].length <= patch_length;
+        patch[i].closed <= patch_close;
+      end
     end
   end
 
