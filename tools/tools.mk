@@ -30,3 +30,6 @@ SIM_FILE_LIST = -f
 SIMULATE_RTL_SINGLE = $(SIMULATE) --timescale 1ns/1ps --threads 1 --top
 sim_start_random = --two-state=random:$(1) --two-state-module $(2)
 sim_start_ones = --two-state=1 --two-state-module $(1)
+
+# Dump of a netlist simulation, and where the simulation stops (in picoseconds)
+sim_dump = -vcd $(1) -timeout $(2)
