@@ -11,11 +11,15 @@ set_wire_rc -clock -layer M5
 # Build the trees for clk, pclk and tck
 # The macros hang on the register tree, each behind its wrapper's clock gate.
 # The skew bound keeps the port registers near the mean arrival that the port
-# budgets count from.
+# budgets count from. Behind the bank gates a leaf holds 32 to 64 flip-flops, so the
+# builder may take the smaller clock buffers there.
 set_routing_layers -signal M2-M7 -clock M4-M7
-clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 \
+clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 \
   -max_sink_slew 50 -apply_ndr root_only
 report_clock_skew
+
+# Bring flops of one leaf together on their chains
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Take the port budgets from the tree, then repair at both corners
 # Ports count from the registers' mean arrival, which exists only now.

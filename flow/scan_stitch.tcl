@@ -129,7 +129,7 @@ set scan_en [[$block findBTerm scan_en] getNet]
 # Stitch each chain, with a lockup latch where the clock changes or the step is long
 # The latch opens while the launching clock is low, so the capture edge downstream
 # sees data held for half a cycle after the launch.
-set listing [open $build_dir/scan_chains.txt w]
+set listing [open $build_dir/scan_chains_stitched.txt w]
 set lockups 0
 set longest_step 0.0
 for {set k 0} {$k < $chain_count} {incr k} {
