@@ -1,7 +1,8 @@
 # Setup slack at each flip-flop's data pin and at the inputs of the cell that drives it
 # Reads a saved stage in the functional mode and writes, for each flip-flop, a line
 # "flop D slack" and a line "flop pin net slack" for each input of its data-pin driver,
-# with slow-corner slacks in ps. The clock-gating table takes an enable's slack from
+# with slow-corner slacks in ps, and a line "gate ENA gate slack" for each clock gate,
+# whose enable slack is the gating check's. The clock-gating table takes an enable's slack from
 # the driver inputs whose net the bank's bits share.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -20,8 +21,12 @@ set out [open $::env(BANK_SLACK) w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match SDFH* $master] && ![string match DFFHQN* $master]} { continue }
+  if {![string match SDFH* $master] && ![string match DFFHQN* $master] && ![string match ICG* $master]} { continue }
   set name [$inst getName]
+  if {[string match ICG* $master]} {
+    puts $out [format "%s ENA gate %.1f" $name [get_property [get_pins "$name/ENA"] slack_max]]
+    continue
+  }
   set d_term [$inst findITerm D]
   if {$d_term eq "NULL"} { error "bank_slack: no D pin on $name" }
   puts $out [format "%s D - %.1f" $name [get_property [get_pins "$name/D"] slack_max]]

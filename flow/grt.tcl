@@ -10,8 +10,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # Hold back less of M4, which carries the macros' pin banks
 # The banks have a pin on every M4 track, so with a quarter of M4 held back the
-# router could not bring each pin its own M4 wire and lifted the rest to M6.
-set_global_routing_layer_adjustment M4 0.10
+# router could not bring each pin its own M4 wire and lifted the rest to M6. At the
+# smaller die a tenth still left the gcells in front of the index buffers' pin
+# edges one track over, so only a twentieth is held back.
+set_global_routing_layer_adjustment M4 0.05
 global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
 # Repair on the global routes at both corners, then route the changes again
