@@ -65,7 +65,7 @@ $(eval $(call stage,final,$(BUILD_DIR)/eco.odb))
 # Stages behind the clock tree repair and time at both corners
 ROUTED_STAGES = cts grt route eco final
 $(foreach stage,$(ROUTED_STAGES),$(eval $(BUILD_DIR)/$(stage).odb: export CORNERS = slow fast))
-$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/scan_stitch.odb
+$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/eco.odb: $(ROUTED_REPAIR_TCL)
 $(BUILD_DIR)/final.odb: $(ROUTE_MEND_TCL)
 
@@ -527,6 +527,51 @@ view-figures:
 
 bench-figures:
 	python3 scripts/signoff_report.py $(SIGNOFF_FIGURES) bench_small_patch_cycles
+
+# Idle power: the final netlist runs the bench's register test, whose first 500 ns
+# after the resets configure the block and read its registers with no patch sent
+IDLE_FROM_NS = 120
+IDLE_TO_NS = 490
+IDLE_BENCH = $(filter tb/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))"))
+.PHONY: idle-power
+
+idle-power: $(DFT_RUN)/cells.v $(DFT_DIR)/macros.sv
+	@mkdir -p $(NOTES_DIR)
+	$(DFT_PIN) $(SIMULATE_NETLIST) tess_tb $(IDLE_BENCH) $(NETLIST_BENCH) $(DFT_DIR)/macros.sv +test=apb \
+	  $(call sim_dump,$(NOTES_DIR)/idle.vcd,$(shell echo $$(( $(IDLE_TO_NS) * 1000 + 10000 )))) > $(NOTES_DIR)/idle_sim.log 2>&1 || true
+	@grep -q 'apb: seed' $(NOTES_DIR)/idle_sim.log || (tail -20 $(NOTES_DIR)/idle_sim.log; echo "idle-power: the simulation did not start"; exit 1)
+	@echo "idle-power: $$(grep -c 'BENCH ERROR' $(NOTES_DIR)/idle_sim.log) port-timing messages of the bench in the zero-delay netlist run"
+	CORNERS=typical IDLE_VCD=$(NOTES_DIR)/idle.vcd IDLE_FROM_NS=$(IDLE_FROM_NS) IDLE_TO_NS=$(IDLE_TO_NS) \
+	  POWER_SPEF=$(wildcard $(SIGNOFF_DIR)/parasitics/TT.spef) $(PIN) $(LAYOUT) flow/idle_power.tcl \
+	  > $(NOTES_DIR)/idle_power.log 2>&1 || (tail -20 $(NOTES_DIR)/idle_power.log; exit 1)
+	@grep -E 'idle_power:|^Total|^Sequential|^Combinational|^Clock|^Macro' $(NOTES_DIR)/idle_power.log
+
+# Area and power by unit and cell class, and each register bank's slack
+# The power column needs sign-off's activity and parasitics of the same layout.
+.PHONY: area-breakdown bank-slack gating-estimate
+BREAKDOWN_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+area-breakdown:
+	@test -f $(BUILD_DIR)/final.v || (echo "area-breakdown: no netlist $(BUILD_DIR)/final.v"; exit 1)
+	@mkdir -p $(NOTES_DIR)
+	@if test -f $(SIGNOFF_DIR)/activity/activity.tcl; then \
+	  POWER_SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef POWER_INSTANCES=$(NOTES_DIR)/power_cells.txt $(POWER_SPLIT) \
+	    > $(NOTES_DIR)/power_cells.log 2>&1 || (tail -20 $(NOTES_DIR)/power_cells.log; exit 1); \
+	  python3 scripts/area_breakdown.py $(BUILD_DIR)/final.v --lef $(BREAKDOWN_LEFS) --power $(NOTES_DIR)/power_cells.txt \
+	    --out $(NOTES_DIR)/breakdown.txt; \
+	else \
+	  echo "area-breakdown: no activity in $(SIGNOFF_DIR), area only"; \
+	  python3 scripts/area_breakdown.py $(BUILD_DIR)/final.v --lef $(BREAKDOWN_LEFS) --out $(NOTES_DIR)/breakdown.txt; \
+	fi
+
+$(BUILD_DIR)/bank_slack.txt: $(BUILD_DIR)/final.odb flow/bank_slack.tcl
+	BANK_SLACK=$@ $(PIN) $(LAYOUT) flow/bank_slack.tcl > $(BUILD_DIR)/bank_slack.log 2>&1 || (tail -20 $(BUILD_DIR)/bank_slack.log; exit 1)
+
+bank-slack: $(BUILD_DIR)/bank_slack.txt
+	@grep ' ENA gate ' $< | sort -g -k4 | head -5
+
+gating-estimate: $(BUILD_DIR)/bank_slack.txt
+	python3 scripts/gating_estimate.py $<
 
 integration-figures: bump-table ir-budget power-split view-figures bench-figures
 
