@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan alone, by working concrete
-cases through it, and a second review added six cases. Each row gives the failing case, its severity,
-the fix now in the plan or the reason for none, and the test or run that covers it. Bench runs are
-named by their ``+test`` argument.
+cases through it, and a second review added six cases. Cases 16 to 20 come from a review of the
+register classes and clock gates, made before that RTL work from the plan, the requirements and the
+built project. Each row gives the failing case, its severity, the fix now in the plan or the reason for
+none, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 Plan review
 -----------
@@ -116,6 +117,51 @@ Plan review
      - None needed. The locked ceiling is twice the estimate, and the project's own count tracks the
        estimate of 50,000.
      - Cell count in the runs table at every synthesis
+   * - 16
+     - With 8 to 10% less cell area at 56% the core is about 6 um shorter, but the gap between the
+       index buffers on the east edge still carries the 577 batch pins and the index write bus, and it
+       held the tightest global-route area of run ``route-4`` (102%).
+     - serious
+     - A global-route trial of the ``route-4`` netlist at the derived outline comes before the RTL
+       work, and the east side is arranged to keep the gap's tracks.
+     - Outline trial, run record ``floorplan-3``. Zero overflow at the final layout, run ``route-5``
+   * - 17
+     - A 10% area cut is about all that the register changes can remove. The scan flip-flops and their
+       QN inverters stay, and the registers' enable and reset gates go, less the new clock gates, their
+       buffers, the reset gates that control registers keep and late enables. That nets about 1,450 to
+       1,650 um\ :sup:`2` against the 1,574 um\ :sup:`2` that the area target needs.
+     - serious
+     - A breakdown of the ``route-4`` layout by unit and cell class gives the estimate before the RTL
+       changes.
+     - Area breakdown and estimate, run records ``breakdown-1`` and ``route-5``
+   * - 18
+     - Chains are stitched after placement, before any leaf of the clock tree exists, and ordering them
+       by gate group would lengthen the steps between groups and add lockup latches in the congested
+       channels.
+     - minor
+     - Chains stay stitched by placement and are reordered within themselves after the clock tree, at
+       unchanged lengths. Hold buffers are counted by cause.
+     - Chain reorder and hold buffers by cause, run ``route-5``. ``make dft`` (chains within one
+       flip-flop)
+   * - 19
+     - A bank behind a gate has buffer levels behind the ``ICGx1``, so its enable must arrive early.
+       In ``route-4`` a lane's gate enable has +31.0 ps, and the connectivity slots and the divider,
+       both to be gated, have +28.4 and +30.5 ps. A miss found after the clock tree costs an RTL change
+       and a new layout.
+     - serious
+     - Gates of 32 to 64 flip-flops, with wide banks split over several gates. Whether a bank is gated
+       is judged at RTL time from the enable slacks of ``route-4`` against a lead of 75 ps, and a late
+       enable keeps its multiplexer.
+     - Enable slack of the placed gates at the slow corner against the lead, run ``route-5``.
+       Sign-off's setup slack, which includes the clock-gating checks
+   * - 20
+     - Every check in CI runs the RTL from a zero start, and only sign-off's gate-level check starts
+       from random and all-ones states, after the layout. A data register wrongly left without its
+       reset passes CI.
+     - serious
+     - The locked testbench runs on the RTL from drawn and all-ones start states, set by the
+       simulator's own options, in CI.
+     - ``make bench-starts`` and ``make bench-starts-bad`` in ``make ci``
 
 Second review
 -------------

@@ -258,6 +258,18 @@ every index names one of the last 256 vertices of its patch that have already be
 vertex that has not. The first vertex of patch N+2 waits until the last index of patch N has been sent.
 An index may arrive in the same beat as the vertex that it names.
 
+Only the slots below a field's count carry data, and dispatch must ignore the rest. The block does not
+clear them, and they can show values that depend on the state in which its registers started at
+power-up:
+
+* the whole vertex field, ``ds_data[255:0]``, of a beat whose ``ds_vcount`` is 0
+* vertex slots ``ds_vcount`` to 7 of a short vertex field
+* index slots ``ds_icount`` to 31 of a short index field, which can carry the connectivity unit's
+  bytes beyond the last index of a group
+
+``ds_vtag`` and ``ds_handle`` come from registers that are reset, because they are shown on beats
+without vertices as well.
+
 A culled patch sends nothing. The handle, domain and partitioning of a patch can be found by dispatch
 from the tag and ``ds_handle``.
 
@@ -398,6 +410,12 @@ Resets
      - 40 ns
      - The TAP enters Test-Logic-Reset at once, with or without ``tck`` running. A memory test that
        has started completes and keeps its result, and no new test starts.
+
+Every control output is known once the three resets have been applied, from any start state of the
+registers and also with ``tck`` stopped. These are ``hs_ready``, ``ds_valid``,
+``ds_vcount``, ``ds_icount``, the first, last and lines flags of both fields, ``pready``, ``pslverr``,
+``tdo`` and ``scan_out``. The data fields of the batch port are qualified as section Batch port
+describes.
 
 A transfer that a reset cuts (a configuration write, a counter read, a memory-test request) is
 abandoned and never repeated. A transfer offered in the first cycle after a reset ends completes

@@ -298,8 +298,9 @@ four-phase level handshakes whose data is held stable while the request is high,
 a synchronized signal. Toggle handshakes are not used, because resetting one end alone flips its
 parity. Every crossing is timed with a maximum delay of one core period.
 
-Every core and register-file flip-flop has a synchronous reset, since ASAP7 has no scan flip-flop with
-an asynchronous one. The TAP is not scanned and its flip-flops are cleared asynchronously by
+The control registers of the core and the register file have a synchronous reset, since ASAP7 has no
+scan flip-flop with an asynchronous one. Data registers have no reset (section Register classes and
+clock gates). The TAP is not scanned and its flip-flops are cleared asynchronously by
 ``trst_n``. The core reset is synchronized by two flip-flops, and ``hs_ready`` and ``ds_valid`` are
 cleared by the synchronized reset, not by the pin, because a pin that changes them between clock edges
 would corrupt the neighbours' handshakes. Each reset is also synchronized into the other domains to
@@ -322,16 +323,670 @@ only the hold buffers on paths between the two clocks. Of the 5,365 hold buffers
 buffers (``make hold-buffers``, run ``route-4``). Most hold buffers, 3,640, pad scan shift paths
 between neighbouring flip-flops, 128 pad macro inputs and 1,507 other paths within one clock.
 
+Register classes and clock gates
+--------------------------------
+
+Every register of the core and the register file is either a control register or a data register.
+Control registers keep the synchronous reset. They are the valid and busy flags, state, pointers and
+counts, the patch store's reference counts and done flags, the handshakes, synchronizers and crossing
+registers, the configuration, the counters, and every register that drives a port of the block. A
+data register has no reset, and every reader of it must be qualified by a control register that has
+one (the qualifier in the tables below), so that a start value never reaches a port as valid data.
+The testbench compares port values only in valid beats and can miss a register put in the wrong class
+(the test note, section Start states). The class of a data register therefore rests on reading its
+readers in the RTL.
+
+Some registers that carry data are control registers because they reach a port without a qualifier.
+The vertex merge's ``vx_tag`` and ``vx_handle`` are shown on ``ds_vtag`` and ``ds_handle`` in beats
+without vertices, and the index buffer's ``e_slot`` selects the tag onto ``ds_itag``. Note that
+``vx_count`` and ``vx_last`` reach the vertex packer's fit check, and so ``vx_ready``, while
+``vx_valid`` is low. This does no harm, because the vertex merge ignores ``vx_ready`` until
+``vx_valid`` rises.
+
+A bank that loads under one enable takes its clock from ``clock_gate`` instances, each an ``ICGx1``
+cell, in place of a multiplexer in front of every bit. A gate drives 32 to 64 flip-flops, and a wider
+bank is split over several gates that share one enable. Every gate is fed from ``clk`` directly and
+never from another gate. Every gate's test enable is ``scan_en``, so scan shift clocks every
+flip-flop. A control register behind a gate has the reset in its enable (``load or rst``), so that the
+reset reaches it. The netlist has 252 gates. Eighteen of the 20 gates that were there before the banks
+were gated stay as they were: each lane's gate in ``point_lane``, which clocks the lane's valid flags
+and pointers and is open in reset, the patch store's gates of its out and spare tags (8 flip-flops
+each, open in reset), and the gates in the macro wrappers. The patch input's two gates became eight
+gates of 64-bit slices.
+
+A gate's enable must arrive ahead of its registers' clock by the leaf latency behind the gate plus the
+gate's setup and derate. This lead is taken as 75 ps at the slow corner. Whether a bank is gated was
+judged from the slow-corner slacks of run ``route-4``. ``flow/bank_slack.tcl`` lists the slack at each
+flip-flop's D pin and at the inputs of the cell that drives it, and a bank's enable slack is bounded by
+the worst slack at the driver inputs whose net the bank's bits share. A bank of 32 bits or more, alone
+or with other registers on its enable, is gated when its bound is at least 75 ps. A bank whose bound is
+under 75 ps is gated only where the nets behind the bound carry broadcast write data or data selects
+rather than the enable, and the enable is a few gates from registers.
+
+.. list-table:: Gated banks whose bound is under the lead
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Bank
+     - Bound (ps)
+     - Nets behind the bound
+   * - ``u_point_dealer`` ``data[]``
+     - 52.3
+     - Write data broadcast to the entries, each net shared by 5 bits. The enable's nets have at least
+       88 ps.
+   * - ``u_index`` ``rows[0]``
+     - 73.0
+     - Slot select of the fill rotation. The enable has at least 176 ps.
+   * - ``u_row_planner`` ``center``
+     - 68.5
+     - Broadcast write data. The enable's nets have at least 124 ps.
+   * - ``u_row_planner`` ``cmd``
+     - 62.6
+     - Selects of the newest and oldest compares. The enable's nets have at least 196 ps.
+   * - ``u_connectivity`` ``ix_oldest``
+     - 55.1
+     - Compares and selects of the group's oldest position
+   * - ``u_connectivity`` stage keys
+     - 31.7, 45.7
+     - Compares and selects of the oldest key
+   * - ``step_divider`` ``remainder``
+     - 43
+     - Radix-4 digit selects
+
+A bank keeps its multiplexer when:
+
+* its enable comes through compare logic (the vertex merge's ``res_entry``, bound 34.6 ps, and
+  ``patch``, bound 45 ps)
+* its rows are narrower than a gate and each row has its own enable (the point dealer's ``view``,
+  28 bits a row, the index buffer's ``e_max`` and ``e_suffix``, 16 bits an entry, and the patch
+  store's ``entry_count``, 8 bits an entry)
+* it has under 32 bits and no other register on its enable
+* it loads every cycle
+
+Register banks
+~~~~~~~~~~~~~~
+
+The qualifier of a data bank is the control register that every reader of the bank checks. Where a
+unit is instanced several times, bits are given per instance.
+
+.. list-table:: Patch input, patch store and factor unit
+   :header-rows: 1
+   :widths: 32 10 9 17 10 22
+
+   * - Register
+     - Bits
+     - Class
+     - Qualified by
+     - Gates
+     - Enable
+   * - ``u_patch_input`` ``main_valid``, ``spare_valid``, ``hs_ready``, ``rec_accepted``
+     - 4
+     - control
+     -
+     - none
+     -
+   * - ``u_patch_input`` ``main_data``
+     - 256
+     - data
+     - ``main_valid``
+     - 4
+     - ``main_load``
+   * - ``u_patch_input`` ``spare_data``
+     - 256
+     - data
+     - ``spare_valid``
+     - 4
+     - ``spare_load``
+   * - ``u_patch_store`` ``tail``, ``fetch``, ``head``, flags and event registers
+     -
+     - control
+     -
+     - none
+     -
+   * - ``u_patch_store`` ``entry_count`` (reference counts)
+     - 256 x 8
+     - control
+     -
+     - none
+     -
+   * - ``u_patch_store`` ``entry_done``
+     - 256
+     - control
+     -
+     - none
+     -
+   * - ``u_patch_store`` ``out_tag``, ``spare_tag``
+     - 8 each
+     - control
+     -
+     - 1 each
+     - ``out_load or rst``, ``spare_load or rst``
+   * - ``u_patch_store`` ``out_data``
+     - 235
+     - data
+     - ``out_valid``
+     - 4
+     - ``out_load``
+   * - ``u_patch_store`` ``spare_data``
+     - 235
+     - data
+     - ``spare_valid``
+     - 4
+     - ``spare_load``
+   * - ``u_factor_unit`` tags, ``domain``, ``mode``, ``cull``, valid flags, ``finishing``,
+       ``divide_step``
+     -
+     - control
+     -
+     - none
+     -
+   * - ``u_factor_unit`` ``decoded_fixed``
+     - 90
+     - data
+     - ``decoded_valid``
+     - 2
+     - ``fr_valid & fr_ready``
+   * - ``u_factor_unit`` ``decoded_handle``
+     - 32
+     - data
+     - ``decoded_valid``
+     - 1
+     - ``accept``
+   * - ``u_factor_unit`` ``divide_handle``
+     - 32
+     - data
+     - ``divide_valid``
+     - 1
+     - ``divide_load``
+   * - ``u_factor_unit`` ``pd_handle``, ``pd_n``
+     - 32, 42
+     - data
+     - ``pd_valid``
+     - 1 each
+     - ``divide_done``
+   * - ``u_factor_unit`` ``pd_l``
+     - 144
+     - data
+     - ``pd_valid``
+     - 3
+     - ``divide_done``
+   * - ``u_factor_unit`` ``pd_sa``
+     - 144
+     - data
+     - ``pd_valid``
+     - 3
+     - ``divide_done or finishing``
+   * - ``u_factor_unit`` ``pd_sb``
+     - 144
+     - data
+     - ``pd_valid``
+     - 3
+     - ``finishing``
+   * - ``step_divider`` (6) ``remainder``, ``quotient``, ``partial``
+     - 51
+     - data
+     - ``divide_valid``
+     - 1
+     - ``load | advance``
+   * - ``step_divider`` (6) ``divisor_held``, ``divisor3_held``, ``segments_held``
+     - 38
+     - data
+     - ``divide_valid``
+     - 1
+     - ``load``
+
+.. list-table:: Row planner and point dealer
+   :header-rows: 1
+   :widths: 32 10 9 17 10 22
+
+   * - Register
+     - Bits
+     - Class
+     - Qualified by
+     - Gates
+     - Enable
+   * - ``u_row_planner`` valid and busy flags, ``div_count``, ``third_pending``, ``cmd_seen``,
+       patch and result counts, list pointers, floor valid flags
+     -
+     - control
+     -
+     - none
+     -
+   * - ``u_row_planner`` ``pos``, ``pos_limit``, ``stitch_phase``, ``patch_live``
+     - 35
+     - control
+     -
+     - 1
+     - ``plan_go or rst``
+   * - ``u_row_planner`` ``desc_domain``, ``desc_tag``, ``fn``
+     - 52
+     - data
+     - ``plan_valid``, ``ring_valid``
+     - 1
+     - ``accept``
+   * - ``u_row_planner`` ``desc_handle``, ``slot_a_a``, ``slot_b_a``
+     - 46
+     - data
+     - ``plan_valid``, ``ring_valid``
+     - 1
+     - ``accept``
+   * - ``u_row_planner`` ``shape``, ``slot_a_b``, ``slot_b_b``
+     - 39
+     - data
+     - ``ring_valid``, ``fetch_valid``
+     - 1
+     - ``accept``
+   * - ``u_row_planner`` ``fl``, ``fsa``, ``fsb``
+     - 144 each
+     - data
+     - ``ring_valid``, the dealer's ``row_valid``
+     - 9
+     - ``accept``
+   * - ``u_row_planner`` ``fetch_op``, ``fetch_info``, ``ring_op``, ``ring_info``, ``ring_factor``
+     - 45
+     - data
+     - ``fetch_valid``, ``ring_valid``
+     - 1
+     - ``advance``
+   * - ``u_row_planner`` ``div_word``, ``div_rem``
+     - 90
+     - data
+     - ``third_pending``, ``fetch_valid``
+     - 2
+     - ``accept or div_busy``
+   * - ``u_row_planner`` ``lo_a``, ``next_a``, ``hi_a``, ``lo_b``, ``next_b``, ``hi_b``
+     - 6 x 24
+     - data
+     - ``ring_valid``, ``plan_valid``
+     - 3
+     - Ring load condition
+   * - ``u_row_planner`` ``third``, ``third_rem``
+     - 26
+     - data
+     - ``ring_valid``, ``plan_valid``
+     - none
+     -
+   * - ``u_row_planner`` ``plan``
+     - 227
+     - data
+     - ``plan_valid``
+     - 4
+     - ``advance``
+   * - ``u_row_planner`` ``read_e``, ``read_z``
+     - 96
+     - data
+     - ``plan_valid``
+     - 2
+     - ``advance`` and not ``accept``
+   * - ``u_row_planner`` ``edge_next``, ``zero_next``
+     - 96
+     - data
+     - ``plan_valid``
+     - 2
+     - ``plan_go``
+   * - ``u_row_planner`` ``center``
+     - 192
+     - data
+     - ``plan_valid``
+     - 4
+     - ``plan_go`` and ``center_we[i]``
+   * - ``u_row_planner`` ``near_entry``, ``inner_entry``
+     - 48 each
+     - data
+     - ``plan_valid``
+     - 1 each
+     - ``plan_go`` on a row with ``put_last``
+   * - ``u_row_planner`` ``start_pos``, ``row0_start``, ``row1_start``, ``patch_tag``, ``patch_lines``
+     -
+     - data
+     - ``plan_valid``, ``patch_live``
+     - none
+     -
+   * - ``u_row_planner`` ``creg_kind``, ``creg_list``, ``creg_first``, ``creg_last``, ``creg_tag``,
+       ``creg_lines``
+     - 54
+     - data
+     - ``creg_valid``
+     - 1
+     - ``plan_go``
+   * - ``u_row_planner`` ``creg_low_a``, ``creg_low_b``, ``creg_high_a``, ``res_base``,
+       ``res_parity``
+     - 59
+     - data
+     - ``creg_valid``, ``res_count``
+     - 1
+     - ``plan_go``
+   * - ``u_row_planner`` ``creg_high_b``, ``creg_floor``, ``last_pos``
+     - 48
+     - data
+     - ``creg_valid``, ``patch_live``
+     - 1
+     - ``plan_go``
+   * - ``u_row_planner`` ``res_uv``
+     - 128
+     - data
+     - ``res_count``, ``res_done``
+     - 4
+     - ``plan_go`` and ``res_uv_we[k]``
+   * - ``u_row_planner`` ``wr_ring``, ``wr_bank``, ``wr_data``
+     - 104
+     - data
+     - ``wr_valid``
+     - 2
+     - ``plan_go`` on a row
+   * - ``u_row_planner`` ``list_queue``
+     - 808
+     - data
+     - ``list_count``
+     - 16
+     - ``creg_moves`` and ``list_write == i``
+   * - ``u_row_planner`` ``cmd`` (fields other than ``valid``)
+     - 127
+     - data
+     - ``cmd.valid``
+     - 3
+     - ``list_pop`` when the head is not a list
+   * - ``u_row_planner`` ``prev_list``, ``prev_low``, ``prev_high``, ``prev_tag``
+     - 81
+     - data
+     - ``prev_live``, ``list_count``
+     - 2
+     - ``list_pop``
+   * - ``u_row_planner`` ``patch_info``, ``patch_length``, ``floor_tag_a``, ``floor_low_a`` to
+       ``floor_low_c``, ``seq_floor_tag``, ``seq_floor``
+     - about 136
+     - data
+     - ``patch_open``, ``patch_grow``, ``floor_valid_a``, ``seq_floor_valid``
+     - none
+     -
+   * - ``u_point_dealer`` pointers and counts, deal, load and generation flags
+     - 36
+     - control
+     -
+     - none
+     -
+   * - ``u_point_dealer`` ``data[]`` (row queue)
+     - 760
+     - data
+     - ``count``, ``read_ptr``
+     - 15
+     - ``row_valid & (write_ptr == i)``
+   * - ``u_point_dealer`` ``view[]``
+     - 145
+     - data
+     - ``count``, through ``present[]``
+     - none
+     -
+   * - ``u_point_dealer`` ``deal_load``, ``deal_slot``, ``deal_offset``, ``deal_short``,
+       ``slot_table``, ``slot_t0``, ``table_full``, ``table_delta_a``, ``table_delta_b``
+     - 283
+     - data
+     - ``deal_valid``
+     - 6
+     - ``advance``
+   * - ``u_point_dealer`` ``walk_step``
+     - 96
+     - data
+     - the lane's ``load_valid``
+     - 2
+     - ``advance``
+   * - ``u_point_dealer`` ``deal_map``, ``load_map``, ``walk_map``
+     - 168 each
+     - data
+     - the lane's ``walk_valid``
+     - 3 each
+     - ``advance``
+
+.. list-table:: Point lanes, connectivity and vertex merge
+   :header-rows: 1
+   :widths: 32 10 9 17 10 22
+
+   * - Register
+     - Bits
+     - Class
+     - Qualified by
+     - Gates
+     - Enable
+   * - ``point_lane`` (8) ``load_valid``, ``walk_valid``, ``write_ptr``, ``read_ptr``, ``fill``
+     - 9
+     - control
+     -
+     - lane gate
+     -
+   * - ``point_lane`` (8) ``load_load``, ``load_slot``, ``load_select``
+     - 5
+     - data
+     - ``load_valid``
+     - none
+     - ``advance``, by multiplexer on the lane clock
+   * - ``point_lane`` (8) ``load_sum``, ``load_carry``
+     - 48
+     - data
+     - ``load_valid & load_load``
+     - 1
+     - ``advance & deal_valid & deal_load``
+   * - ``point_lane`` (8) ``walk_t``, ``walk_slot``
+     - 26
+     - data
+     - ``walk_valid``
+     - none
+     - ``advance & load_valid``, by multiplexer
+   * - ``point_lane`` (8) ``entry[]``
+     - 96
+     - data
+     - ``fill``
+     - 3
+     - ``push & (write_ptr == i)``
+   * - ``u_connectivity`` ``filled``, ``sc_ready``, ``remaining``, ``offset``, ``at_start``,
+       ``at_second``, ``stage_valid``, ``ix_valid``, ``floor_valid``, ``wk_floor_valid``, ``idle``
+     - 29
+     - control
+     -
+     - none
+     -
+   * - ``u_connectivity`` ``command[0..2]``
+     - 3 x 144
+     - data
+     - ``filled[k]``
+     - 9
+     - ``(shift != 0) | !filled[k]``
+   * - ``u_connectivity`` ``low_major``, ``low_minor``, ``low_minor_zero``, ``low_minor_end``
+     - 18
+     - data
+     - ``at_start``, ``stage_valid``
+     - none
+     -
+   * - ``u_connectivity`` ``stage_*`` (classes, steps, ends, keys, count, tag, flags)
+     - about 360
+     - data
+     - ``stage_valid``
+     - 6
+     - ``stage_take``
+   * - ``u_connectivity`` ``ix_data``
+     - 384
+     - data
+     - ``ix_valid``, ``ix_count``
+     - 6
+     - ``out_take``
+   * - ``u_connectivity`` ``ix_count``, ``ix_oldest``, ``ix_newest``, ``ix_tag``, ``ix_first``,
+       ``ix_last``, ``ix_lines``
+     - 49
+     - data
+     - ``ix_valid``
+     - 1
+     - ``out_take``
+   * - ``u_connectivity`` ``floor_tag``, ``floor_low``, ``floor_high``, ``wk_floor_tag``, ``wk_floor``
+     - 64
+     - data
+     - ``floor_valid``, ``wk_floor_valid``
+     - none
+     -
+   * - ``u_vertex_merge`` ``vx_valid``, ``parity``, ``res_count``, ``patch_count``
+     - 9
+     - control
+     -
+     - none
+     -
+   * - ``u_vertex_merge`` ``vx_tag``, ``vx_handle``, ``position``, ``lane_ptr``, ``opening``
+     - 60
+     - control
+     -
+     - 1
+     - ``load or rst``
+   * - ``u_vertex_merge`` ``vx_data``
+     - 256
+     - data
+     - ``vx_valid``
+     - 4
+     - ``load``
+   * - ``u_vertex_merge`` ``vx_count``, ``vx_last``, ``vx_first``, ``vx_lines``
+     - 7
+     - data
+     - ``vx_valid``
+     - none
+     -
+   * - ``u_vertex_merge`` ``res_entry``
+     - 258
+     - data
+     - ``res_count``
+     - none
+     -
+   * - ``u_vertex_merge`` ``patch``
+     - 228
+     - data
+     - ``patch_count``
+     - none
+     -
+
+.. list-table:: Batcher
+   :header-rows: 1
+   :widths: 32 10 9 17 10 22
+
+   * - Register
+     - Bits
+     - Class
+     - Qualified by
+     - Gates
+     - Enable
+   * - ``u_port`` ``out_data``
+     - 578
+     - control
+     -
+     - 10
+     - ``load or rst``
+   * - ``u_port`` ``skid``
+     - 578
+     - data
+     - ``skid_valid``
+     - 10
+     - ``!skid_valid & in_valid & !load``
+   * - ``u_index`` ``rows[0]``
+     - 256
+     - data
+     - ``fill``, ``waits``
+     - 4
+     - ``accept or ringout``
+   * - ``u_index`` ``rows[1]``
+     - 256
+     - data
+     - ``fill``, ``waits``
+     - 4
+     - ``accept``
+   * - ``u_index`` ``rmin[0]``, ``rmax[0]``
+     - 32
+     - data
+     - ``fill``, ``rvalid``
+     - 1
+     - ``accept or ringout``
+   * - ``u_index`` ``rmin[1]``, ``rmax[1]``
+     - 32
+     - data
+     - ``rvalid[1]``
+     - 1
+     - ``accept``
+   * - ``u_index`` ``reach_high``, ``reach_low``
+     - 35
+     - data
+     - ``fill``
+     - 1
+     - ``accept or ringout``
+   * - ``u_vertex`` ``held``
+     - 256
+     - data
+     - ``fill``, ``closed``
+     - 4
+     - ``accept``
+   * - ``u_buffer`` ``e_max``, ``e_suffix``
+     - 128 each
+     - data
+     - ``count``, ``slot_count``, ``e_valid``
+     - none
+     -
+   * - ``u_buffer`` ``e_short``, ``e_first``, ``e_last``
+     - 8 each
+     - data
+     - ``pending``
+     - none
+     -
+   * - ``u_buffer`` ``e_slot``
+     - 8
+     - control
+     -
+     - none
+     -
+   * - ``u_window`` ``handle``
+     - 64
+     - data
+     - ``u_vertex`` ``closed``
+     - 2
+     - ``v_start & v_alloc_ok & v_slot == g``
+   * - ``u_window`` ``stored_min``, ``walk_min``, ``floor``
+     - 32 each
+     - data
+     - ``block_early``, ``block``
+     - none
+     -
+   * - ``u_window`` ``sent``, ``tag``
+     - 32, 16
+     - control
+     -
+     - none
+     -
+   * - ``last_vslot``, ``last_islot``, ``last_vcount``, ``last_icount``
+     - 12
+     - data
+     - ``took``
+     - none
+     -
+   * - Valid flags, pointers, counts and state of ``u_port``, ``u_index``, ``u_vertex``, ``u_buffer``
+       and the batcher's event registers
+     -
+     - control
+     -
+     - none
+     -
+
 Test
 ----
 
 Every core and register-file flip-flop is a scan flip-flop (``SDFHx1``, whose only output is QN, so
-chains invert). The 24 chains are ordered by placement and balanced to within one flip-flop, with a
-``DLLx1`` lockup latch wherever a chain passes from one clock to the other or between distant branches
-of one tree. ``scan_en`` drives the clock gates' test enable and holds the macros idle. ``test_mode``
-replaces each macro's read data with an exclusive-or pattern of that macro's own write data, address
-and controls, so that the read-data registers capture the logic in front of the macro during scan
-capture, which neither scan nor memory test would otherwise observe.
+chains invert). The 24 chains are stitched by placement after global placement and balanced to within
+one flip-flop, with a ``DLLx1`` lockup latch wherever a chain passes from one clock to the other or
+between distant branches of one tree.
+
+After the clock tree is built, ``flow/scan_reorder.tcl`` reorders each chain within itself so that
+flip-flops on one leaf net of the tree follow each other, which leaves fewer shift steps between leaves
+that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
+flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
+order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
+the reorder adds no latch. On the trial layouts it cut the steps between leaf nets from 8,888 to 4,156
+and the hold buffers on shift paths from about 7,500 to about 3,650.
+
+``scan_en`` is the test enable of every clock gate, so it opens every gate and a shift clocks every
+flip-flop. It also holds the macros idle. ``test_mode`` replaces each macro's read data with an
+exclusive-or pattern of that macro's own write data, address and controls, so that the read-data
+registers capture the logic in front of the macro during scan capture, which neither scan nor memory
+test would otherwise observe.
 
 The memory test runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) with a solid
 and a checkerboard background over all eight macros at core speed, the 64-word macros finishing early.

@@ -9,13 +9,20 @@ Scan chains
 -----------
 
 The chains are stitched by placement after the first global placement and balanced to within one
-flip-flop. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. The flip-flops are ``SDFHx1``,
-whose only output is QN, so every flip-flop inverts and a chain of odd length inverts its data.
+flip-flop. After the clock tree is built, each chain is reordered within itself so that flip-flops on
+one leaf net of the tree follow each other (the plan, section Test). A chain keeps its flip-flops, its
+ends and its lockup latches, so its length does not change. ``scan_in[k]`` feeds chain k and
+``scan_out[k]`` ends it. The flip-flops are ``SDFHx1``, whose only output is QN, so every flip-flop
+inverts and a chain of odd length inverts its data.
 
 To shift, you hold ``test_mode`` and ``scan_en`` high and clock ``clk`` and ``pclk`` together from one
 tester clock at 100 MHz. To capture, you drop ``scan_en`` for one clock with ``test_mode`` still high.
 ``scan_en`` opens every clock gate and holds the macros idle, and ``test_mode`` replaces the macros'
 read data with a pattern of their inputs. The TAP is not on the chains.
+
+Every clock gate takes ``clk`` directly and has ``scan_en`` as its test enable, so a shift clocks
+every flip-flop. In capture ``scan_en`` is low and each gate passes the clock only when its functional
+enable is high, so the patterns also test the gates' enables.
 
 The final layout of run ``route-4`` has 16,408 scan flip-flops and three lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
@@ -42,9 +49,10 @@ clock is low.
      - 684
      - None
 
-A shift therefore takes 684 clocks, and a chain of odd length (683) inverts its data. The layout
-flow writes the full order of each chain to ``scan_chains.txt`` in its build folder, and the pattern
-generator takes the order from there.
+A shift therefore takes 684 clocks, and a chain of odd length (683) inverts its data. The clock-tree
+stage writes the full order of each chain, as reordered, to ``build/flow/scan_chains.txt``, and the
+pattern generator takes the order from there. The order as stitched is kept in
+``build/flow/scan_chains_stitched.txt``.
 
 A pattern takes 685 tester clocks, and the unload of its response overlaps the load of the next.
 
@@ -174,6 +182,28 @@ because the read data of ``u_store_lo``, ``u_store_hi`` and ``u_reuse0`` to ``u_
 ports only through store fetches and corner reads, which it would have to predict cycle by cycle. A
 check bound to the wrappers inside the design would compare every instance, but the sign-off's design
 check fails a testbench that reaches inside the design, and it failed such a check when one was tried.
+
+Start states
+~~~~~~~~~~~~
+
+Data registers have no reset, so the testbench is also run from start states that are not all zero.
+``make bench-starts`` runs every run of the locked testbench on the RTL from three drawn start states
+(seeds 1, 2 and 3) and from all ones, 48 runs in all. The state is set with the simulator's own
+start-state options, which start every register of the design at the drawn or all-ones value, and the
+testbench itself is not changed. ``make bench-starts-bad`` runs the ``workload`` run on a copy of
+``patch_input`` whose ``main_valid`` has no reset, and it must fail. It fails from all ones and from
+two of the three drawn starts. Both targets are part of ``make ci``. The sign-off's gate-level
+simulation also starts the netlists from random and all-ones states.
+
+``make reset-x`` takes the four-state RTL through the three resets at their minimum lengths with
+``tck`` stopped and checks that every control output listed in the interface page, section Resets, is
+known afterwards. It counts the cycles in which ``ds_data``, ``ds_vtag``, ``ds_handle`` and ``ds_itag``
+are unknown but does not judge them.
+
+Note that the testbench compares port values only in valid beats, so these runs do not check what the
+ports show outside them. A probe that took the reset off the index buffer's ``e_slot``, a control
+register that selects the tag onto ``ds_itag``, was not caught from any start. The class of each data
+register therefore rests on reading the RTL (the plan, section Register classes and clock gates).
 
 Mutants argued equivalent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
