@@ -93,3 +93,30 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 0
      - 0
      - 13,370
+   * - ``breakdown-1``
+     - ``route-4`` rebuilt to its final database, area and power by unit and class
+     - 97,176
+     - +19.9 (final stage)
+     - 0
+     - +10.6 (final stage)
+     - 0
+     - 0
+     - 13,370
+   * - ``floorplan-3``
+     - global route at the smaller die, outline trial and trials of the gap
+     - 86,233
+     - +33.3 (kept layout, final stage)
+     - 0
+     - +11.9 (kept layout, final stage)
+     - 0 (kept layout)
+     - 0
+     - 12,331
+   * - ``gating-1``
+     - layouts of the gated netlist to the final stage, chain order and tree buffers
+     - 86,233
+     - +33.3 (kept layout, final stage)
+     - 0
+     - +11.9 (kept layout, final stage)
+     - 0 (kept layout)
+     - 0
+     - 12,331
