@@ -1,8 +1,9 @@
 # Setup slack at each flip-flop's data pin and at the inputs of the cell that drives it
 # Reads a saved stage in the functional mode and writes, for each flip-flop, a line
 # "flop D slack" and a line "flop pin net slack" for each input of its data-pin driver,
-# with slow-corner slacks in ps, and a line "gate ENA gate slack" for each clock gate,
-# whose enable slack is the gating check's. The clock-gating table takes an enable's slack from
+# with slow-corner slacks in ps, and a line "gate ENA gate slack lead flops" for each
+# clock gate, whose enable slack is the gating check's and whose lead is the mean clock
+# arrival at its flip-flops less the arrival at the gate. The clock-gating table takes an enable's slack from
 # the driver inputs whose net the bank's bits share.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -17,6 +18,30 @@ if {$stage in {route eco final}} {
   estimate_parasitics -global_routing
 }
 
+# Lead of a gate: mean clock arrival at its flip-flops less the arrival at its own clock pin
+proc gate_lead {gate} {
+  set arrivals {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      }
+    }
+  }
+  if {![llength $arrivals]} { return [list 0.0 0] }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  list [expr {$mean - [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]}] [llength $arrivals]
+}
+
 set out [open $::env(BANK_SLACK) w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,7 +49,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![string match SDFH* $master] && ![string match DFFHQN* $master] && ![string match ICG* $master]} { continue }
   set name [$inst getName]
   if {[string match ICG* $master]} {
-    puts $out [format "%s ENA gate %.1f" $name [get_property [get_pins "$name/ENA"] slack_max]]
+    puts $out [format "%s ENA gate %.1f %.1f %d" $name [get_property [get_pins "$name/ENA"] slack_max] \
+      {*}[gate_lead $inst]]
     continue
   }
   set d_term [$inst findITerm D]
