@@ -14,8 +14,10 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 if {$stage in {route eco final}} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-} else {
+} elseif {$stage eq "grt"} {
   estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
 }
 
 # Lead of a gate: mean clock arrival at its flip-flops less the arrival at its own clock pin
