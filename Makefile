@@ -258,6 +258,29 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff_ci
 
+# Mutant survivor miters: each mutant must differ from the RTL at its module's outputs,
+# and an unchanged copy must not, as tests/proofs/expected.txt lists
+PROOF_BUILD = build/proofs
+.PHONY: proofs
+
+proofs:
+	@mkdir -p $(PROOF_BUILD)/src
+	@status=0; \
+	while read survivor module mutant copy; do \
+	  case "$$survivor" in ''|'#'*) continue ;; esac; \
+	  python3 tests/proofs/mutate.py $$survivor $(PROOF_BUILD)/src/$$survivor.sv || exit 1; \
+	  python3 tests/proofs/mutate.py copy-$$module $(PROOF_BUILD)/src/copy-$$module.sv || exit 1; \
+	  for task in mutant copy; do \
+	    want=$$mutant; [ $$task = copy ] && want=$$copy; \
+	    echo "proofs: running $$survivor $$task"; \
+	    (cd tests/proofs && $(PIN) sby -f --prefix ../../$(PROOF_BUILD)/$$survivor $$survivor.sby $$task < /dev/null > /dev/null); \
+	    got=$$(cut -d' ' -f1 $(PROOF_BUILD)/$${survivor}_$$task/status 2>/dev/null); \
+	    echo "proofs: $$survivor $$task: $${got:-ERROR}, expected $$want"; \
+	    [ "$$got" = "$$want" ] || status=1; \
+	  done; \
+	done < tests/proofs/expected.txt; \
+	exit $$status
+
 # Everything that CI runs, in the order that fails soonest
 ci: model wrapper-test wrapper-test-bad ci-signoff bench-starts bench-starts-bad ci-flow equiv signoff-early
 	@echo "ci: passed"
