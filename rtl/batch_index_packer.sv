@@ -39,9 +39,9 @@ module batch_index_packer (
 );
 
   // Two row registers: row 0 holds the oldest waiting row or the partial row, row 1 the next
-  logic [255:0] rows [2];
-  logic [15:0]  rmin [2];
-  logic [15:0]  rmax [2];
+  logic [1:0][255:0] rows;
+  logic [1:0][15:0]  rmin;
+  logic [1:0][15:0]  rmax;
   logic [5:0]   rcount [2];
   logic         rfirst [2];
   logic         rlast [2];

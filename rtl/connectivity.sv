@@ -227,7 +227,7 @@ module connectivity (
                          sc_b_head[15:8], sc_b_start[15:8], sc_b_tail[15:8], in_excess[0]};
 
   // Command queue and the head command's progress
-  command_t           command [DEPTH];
+  command_t [DEPTH-1:0] command;
   logic [DEPTH-1:0]   filled;
   logic [7:0]         remaining;
   logic signed [9:0]  offset;
