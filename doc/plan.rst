@@ -315,13 +315,14 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its 16,370 registers, latches and macros at 230 to 266 ps and ``pclk`` its 69
-registers at 103 to 117 ps (``make clock-report``, run ``route-4``). Balancing them would put a chain
-of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with it, to save
-only the hold buffers on paths between the two clocks. Of the 5,365 hold buffers of the final layout,
-90 pad such paths and 69 of those also pad a path within one clock, so the trees' difference costs 21
-buffers (``make hold-buffers``, run ``route-4``). Most hold buffers, 3,640, pad scan shift paths
-between neighbouring flip-flops, 128 pad macro inputs and 1,507 other paths within one clock.
+with ``clk`` reaching its registers, latches, clock gates and macros at 244.7 to 279.9 ps and ``pclk``
+its 69 registers at 116.1 to 125.2 ps (``make clock-report``, run ``route-5``). Balancing them would
+put a chain of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with
+it, to save only the hold buffers on paths between the two clocks. Of the 5,728 hold buffers of the
+final layout, 100 pad such paths and 91 of those also pad a path within one clock, so the trees'
+difference costs 9 buffers (``make hold-buffers``, run ``route-5``). Most hold buffers, 3,292, pad scan
+shift paths between neighbouring flip-flops, 132 pad macro inputs and 2,204 other paths within one
+clock.
 
 Register classes and clock gates
 --------------------------------
@@ -402,6 +403,13 @@ A bank keeps its multiplexer when:
   store's ``entry_count``, 8 bits an entry)
 * it has under 32 bits and no other register on its enable
 * it loads every cycle
+
+The stated lead holds on the layout. In run ``route-5`` a gate's lead, the mean clock arrival at its
+flip-flops less the arrival at the gate, is 55.5 to 125.9 ps after the clock tree is built (median
+87.8 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
+meets its clock-gating check at SS. The worst of the bank gates, the batch port's output slices whose
+enable takes ``ds_ready``, has +66.9 ps after the clock-tree stage and +95.1 ps on the final layout,
+and the lanes' gates +30.1 and +43.2 ps (``make bank-slack``).
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -979,8 +987,9 @@ flip-flops on one leaf net of the tree follow each other, which leaves fewer shi
 that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
 flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
 order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
-the reorder adds no latch. On the trial layouts it cut the steps between leaf nets from 8,888 to 4,156
-and the hold buffers on shift paths from about 7,500 to about 3,650.
+the reorder adds no latch. In run ``route-5`` it cut the steps between leaf nets from 9,063 to 3,889,
+and 3,292 hold buffers pad shift paths (7,494 on the first gated layout without the reorder, 3,640 in
+release 1.0).
 
 ``scan_en`` is the test enable of every clock gate, so it opens every gate and a shift clocks every
 flip-flop. It also holds the macros idle. ``test_mode`` replaces each macro's read data with an
@@ -999,18 +1008,21 @@ The outline is the die, a rectangle of 1.6 to 1, wider than tall, and the abstra
 die's. Utilization is standard-cell area (taps included, fill and decap excluded) over the core area
 less the macros, held at 56%. The macros take 8,730 um\ :sup:`2` (two of 16.72 x 84.0, four of
 16.72 x 42.0 and two of 33.25 x 46.8). The plan's estimate was about 8,000 um\ :sup:`2` of cells
-after the clock tree and repair, a core of about 23,000 um\ :sup:`2`. The frozen netlist synthesizes
-to 13,370 um\ :sup:`2` of cells (the runs' records give the cause), and with 1,196 um\ :sup:`2` more
-for the scan flip-flops and a tenth for the clock tree and repair it needs
-16,022 / 0.56 + 8,730 = 37,340 um\ :sup:`2` of core.
+after the clock tree and repair, a core of about 23,000 um\ :sup:`2`. The netlist with register classes and bank gates
+synthesizes to 12,331 um\ :sup:`2` of cells (13,370 um\ :sup:`2` before, the runs' records give the
+cause), and with 1,196 um\ :sup:`2` more for the scan flip-flops and a tenth for the clock tree and
+repair it needs 14,879 / 0.56 + 8,730 = 35,300 um\ :sup:`2` of core.
 
 The floorplan script derives the outline from these figures. The die's height is a whole number of
 0.27 um rows plus a margin of 2.16 um above and below, its width is 1.6 times its height, and the core
 holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
-comes nearest the needed area is 563, but that die (250.128 x 156.330 um, 39,103 um\ :sup:`2`) exceeds
-the specification's die area of 39,102 um\ :sup:`2`, so the script takes 562 rows. The die is
-249.696 x 156.060 um (38,968 um\ :sup:`2`) around a core of 245.376 x 151.740 um (4,544 sites by 562
-rows, 37,233 um\ :sup:`2`).
+comes nearest the needed area is 547. The die is 243.216 x 152.010 um (36,971 um\ :sup:`2`), within
+the specification's die area of 39,102 um\ :sup:`2`, around a core of 238.896 x 147.690 um (4,424
+sites by 547 rows, 35,283 um\ :sup:`2`). The final layout of run ``route-5`` holds 14,879 um\ :sup:`2`
+of cells without taps, as estimated, and 56.6% with them, because the estimate leaves the taps and
+end caps out. The gap between the two index buffers on the east edge is 50.16 um (54.72 um in the
+larger die of release 1.0), and global placement holds the cells in it to half density (run record
+``floorplan-3``).
 
 The patch port is on the west edge, the batch port on the east edge, and APB, TAP, scan, clocks and
 resets on the south edge. The two patch-store macros sit in the north-west behind the input registers,
