@@ -205,30 +205,50 @@ ports show outside them. A probe that took the reset off the index buffer's ``e_
 register that selects the tag onto ``ds_itag``, was not caught from any start. The class of each data
 register therefore rests on reading the RTL (the plan, section Register classes and clock gates).
 
-Mutants argued equivalent
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutant survivors
+~~~~~~~~~~~~~~~~
 
-The sign-off's mutant draw left five survivors in run ``route-3``. The window run now catches one of
-them, the window floor (below), and in run ``route-4`` the draw caught 28 of 30 and 18 of 20. The
-other four (0, 8, 99 and 107 in the draw) are argued equivalent from the RTL, and no proof was run.
+The RTL with register classes and bank gates brings a new mutant draw. In run ``route-5`` the check
+caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the control draw. ``make proofs``
+builds a formal miter of each survivor's module against the mutant and against an unchanged copy
+(``tests/proofs``, whose README gives each mutation and its argument). Every mutant differs from the
+RTL at its own module's outputs within a few cycles, and every copy matches to its bounded depth, so no
+survivor is equivalent at its module.
 
-* Row planner idle flag without ``~cmd.valid``, and connectivity idle flag with ``out_take``
-  inverted. Both flags reach the ports only through ``core_idle``, which gives ``STATUS`` bit 2 and
-  starts a requested memory test. ``core_idle`` also needs ``store_empty``. A held strip command or
-  a group on offer (or just taken) belongs to a patch whose last index row has not left the port, and
-  a store entry retires only several cycles after that, so ``store_empty`` is low in every cycle in
-  which either flag differs.
-* Vertex packer ``mid`` stuck at 0. ``mid`` only gates ``start``, which then also rises on the later
-  groups of an open patch. ``start`` allocates a window slot only when the slot is free, which it is
-  not while its patch is open, and rewrites the slot's handle with ``vx_handle``, which the vertex
-  merge holds constant over a patch's groups. No register takes another value.
-* Ring step condition stuck at 1 for ``hi_b``. The condition differs only when an operation follows
-  one of the same ring, which is a quad's fill ``OP_REUSE`` after the fill wedge's last row, or a
-  triangle's fill ``OP_STITCH``. The stitch uses no ring value, and a reuse with nu at least nv does
-  not read ``hi_b``. With nu below nv the stepped ``hi_b`` changes only the v of the last corner
-  written to a center entry. That reuse is the patch's last operation, ``hi_b`` is loaded again when
-  the next patch is accepted, and each patch writes every center entry whose coordinates it can
-  resend before it reads it. The entry's position, the only field read otherwise, is unchanged.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Survivor
+     - Mutation
+     - Status
+   * - 0
+     - row planner ``ring_load`` without ``fetch_valid``
+     - Argued not to reach the pins: the extra loads change ring and plan registers only while nothing
+       is valid, and every accept reloads them. No proof at the top level.
+   * - 8
+     - vertex packer ``mid`` stuck at 0
+     - Argued not to reach the pins: the extra ``start`` finds its slot busy and rewrites the slot's
+       handle with the same patch's handle. No proof at the top level.
+   * - 16
+     - index buffer's ``remaining`` test inverted in one bit
+     - A run with three index rows of one patch waiting while the vertex stream sits at the window
+       limit would catch it through the checker's window rule. Listed in ``tb/pending``.
+   * - 98
+     - connectivity ``idle`` with ``out_take`` inverted
+     - Argued not to reach the pins: ``core_idle`` stays low while the batcher holds the group's
+       patch slot. No proof at the top level.
+   * - 107
+     - index packer ``rvalid[0]`` overwritten on accept
+     - A run whose vertex stream passes 256 positions beyond a partial row's oldest vertex would
+       catch it. Listed in ``tb/pending``.
+   * - 109
+     - point dealer ``deal_gen_first`` cleared while stalled
+     - Two patches of different sizes with ``ds_ready`` low, then a read of snapshot 5, would catch
+       it. Listed in ``tb/pending``.
+
+The testbench is locked for this release, so the three runs that would catch 16, 107 and 109 are
+left to a later release.
 
 Window floor caught by a directed test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

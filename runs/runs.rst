@@ -120,3 +120,21 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 0 (kept layout)
      - 0
      - 12,331
+   * - ``route-5``
+     - GDS, register classes and bank gates, smaller die, whole sign-off (27 passed, ``rtl`` failed)
+     - 86,233
+     - +45.4
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 12,331
+   * - ``route-6``
+     - final stage and ``rtl`` check, packed arrays of commit 3377809
+     - 86,233
+     - +15.9 (final stage)
+     - 0
+     - +10.9 (final stage)
+     - 7 edges
+     - 0
+     - 12,331

@@ -13,76 +13,99 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `route-4`, a whole `make signoff SIGNOFF_ARGS="--record -j 6"` on a clean
-checkout of commit fd97281 with an empty build folder: it rebuilt the block from synthesis to GDS,
-wrote the hand-off views, passed `make dft` and gave SIGNOFF PASS. The bench figures are from the
-sign-off's bench check. Paths through the SRAMs are estimates, because the macros have typical timing
-views only.
+Figures come from run `route-5`, a whole `make signoff SIGNOFF_ARGS="--record -j 6"` on a clean
+checkout of commit bcf6a57 with an empty build folder: it rebuilt the block from synthesis to GDS,
+wrote the hand-off views and passed 27 checks, but gave SIGNOFF FAIL, because sign-off's RTL reader
+could not read four arrays of the RTL (see Status). `make dft` from commit 466379c passed on the same
+build (run record `runs/route-5.rst`). The bench figures are from the sign-off's bench check. Paths
+through the SRAMs are estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +28.4 ps worst slack, all four modes | sign-off `slack` |
-| Hold at FF | 8 ps uncertainty | +9.5 ps worst slack, all four modes | sign-off `slack` |
+| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +45.4 ps worst slack, all four modes | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +11.8 ps worst slack, all four modes | sign-off `slack` |
 | APB and TCK | 200 MHz and 25 MHz, asynchronous | met, crossings bounded by one core period | sign-off `slack`, `crossings` |
 | Port budgets | patch 355 ps, batch 445 ps, APB 45%, TAP and scan 40% | met | sign-off `slack` |
+| Clock-gate enables | met at SS | worst bank gate +95.1 ps, lanes' gates +43.2 ps | sign-off `slack`, `make bank-slack` |
 | Slew, capacitance, fanout | Liberty limits, 60 ps at every output | met | sign-off `electrical` |
 | First batch after acceptance | at most 24 cycles | 18 cycles | bench `workload` |
 | Quad, integer, factor 16, generation | 37 cycles | 37 cycles | bench `workload` |
 | Quad, integer, factor 16, output | about 48 cycles | 48 cycles | bench `workload` |
-| Size | about 50,000 instances | 97,176 cells synthesized, 109,523 placed without taps and fill | synthesis, `make check-implementation` |
-| Vt mix | SLVT at most 32% of cells | 11.8% | `make check-implementation` |
-| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization | die 249.696 x 156.060 um (1.6000:1, 38,968 um²), 55.88% | `make check-implementation`, sign-off `goals` |
+| Size | about 50,000 instances | 86,233 cells synthesized, 99,710 placed without taps and fill | synthesis, `make check-implementation` |
+| Standard-cell area (release 1.1) | at most 14,500 um² | 14,879 um², 5.7% less than 15,774 um² in `route-4`; missed | sign-off `cell_area_um2`, `make area-breakdown` |
+| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 41.94 mW (55.18 mW in `route-4`) | sign-off `power` |
+| Idle power, clock running and no patch (release 1.1) | measured | 19.49 mW | `make idle-power` |
+| Vt mix | SLVT at most 32% of cells | 14.8% | `make check-implementation` |
+| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 243.216 x 152.010 um (1.6000:1, 36,971 um²), 56.61% with taps | `make check-implementation`, sign-off `goals` |
 | Pin sides and macros | patch west, batch east, APB, TAP and scan south | as planned, macros R0 or MY | `make check-implementation` |
 | Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Global route | no overflow | none, after the first and the incremental route (24 edges in `route-2`, 2 in `route-3`) | `make grt`, runs/floorplan-2.rst |
-| Scan | 24 chains within one flop | 683 to 684 flip-flops, 3 lockup latches | `make scan-chains` |
+| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/floorplan-3.rst |
+| Scan | 24 chains within one flop | 683 to 684 flip-flops, 6 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
 | BIST through the TAP on the final netlist | March, all eight macros | passes in 5,139 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 1.08%, VSS 1.09% at 55.2 mW (TT, sustained maximum-factor section), 1.42 W/mm² over the die; 1.36% at 1.25 times that power | sign-off `ir` |
+| RTL from drawn and all-ones start states | bench passes | 48 of 48 runs pass, a register left without its reset fails | `make bench-starts`, `make bench-starts-bad` |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.80%, VSS 0.99% at 41.9 mW (TT, sustained maximum-factor section); 1.23% at 1.25 times that power | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
 | Hand-off views | read back by the integrating level | pass at SS and FF | `make handoff-check`, `make check-abstract` |
-| Clock trees | no target set | `clk` 230 to 266 ps, skew 36.3 ps; `pclk` 103 to 117 ps; `tck` 81 to 87 ps | `make clock-report` |
+| Hold buffers (release 1.1) | counted by cause | 5,728: 132 at macro inputs, 100 between `clk` and `pclk`, 3,292 on shift paths, 2,204 other | `make hold-buffers` |
+| Clock trees | no target set | `clk` 244.7 to 279.9 ps, skew 35.2 ps; `pclk` 116.1 to 125.2 ps | `make clock-report` |
 
 ## Status
-
-The RTL is frozen at commit 6fdb394, and later commits changed no RTL. The outline is derived by the
-floorplan script from the frozen netlist: the die is 1.6:1 and within the specification's area of
-39,102 um², 562 rows of 4,544 sites inside a 2.16 um margin.
 
 Release 1.0 is commit bba042c, the layout of run `route-3`. Its release run, `release-1` (run record
 `runs/release-1.rst`), took two steps on a clean checkout with an empty build folder and 8 layout
 threads: `make signoff` (SIGNOFF PASS with 29 checks passed) and then `signoff run
 signoff/tess_expander.toml --release` on the same build (SIGNOFF PASS with the same 29).
 
-After the release, the M7 strap pairs were moved off the last columns of the index buffers' lanes
-(run record `floorplan-2`), and global routing now leaves no edge over its capacity. Run `route-4`,
-the whole sign-off of that layout at commit fd97281 (SIGNOFF PASS with 28 checks passed, the lock
-check among them, `dft: passed`, 2 h 41 min, 32.8 GB), gave the figures in the table, and
-`runs/signoff.csv` holds them for the next release run to judge against. No release run has been
-made of this layout. The commits after fd97281 change documents and run records, and the capture
-site script of `make dft` with a new target, `make scan-capture-macros`. The script finds the same
-site on `u_index0` as before, and `make dft` from commit fdffd4a passed again on `route-4`'s build.
-No whole sign-off ran after them.
+Release 1.1 recovers area and power. Control registers keep their synchronous reset, data registers
+whose readers a reset register qualifies have none, and banks that load under one enable take their
+clock from gates of 32 to 64 flip-flops, 252 clock gates in all against 20 before (the plan, section
+Register classes and clock gates). The scan chains are reordered within themselves by clock leaf once
+the tree is built, and the die is derived again from the smaller netlist. The run records
+`breakdown-1`, `floorplan-3`, `gating-1` and `route-5` give the breakdown of `route-4`, the outline
+trials, the layouts tried and the final figures.
 
-Closed: release 1.0 and its release run, global routing without overflow, the RTL, bench, coverage
-and mutants, the layout to GDS in every mode at both corners, production test on the final netlist
-(scan shift through all 24 chains, memory test through the TAP, four-state reset, capture of a
-macro's write data), the hand-off views and their read-back, and the implementation figures in the
-table above.
+Run `route-5` of commit bcf6a57 passed every check but one, 27 in all (lock, design, bench,
+coverage, mutants, gatesim, equiv, slack, clocks, power, ir, drc, lvs and the rest), and
+`runs/signoff.csv` holds its figures. Its `rtl` check failed to read the RTL: the index packer's rows
+and bounds and the connectivity unit's command slots were unpacked arrays whose entries load on
+gates of their own, and the reader made them memories with write ports on several clocks, which it
+could not map to registers. Commit 3377809 packs the four arrays, so every entry is a register, and
+the bench passes from every start state. The arrays' function is unchanged, but no whole sign-off
+has run on that commit, so the block is not signed off at release 1.1's RTL. Release 1.1 is not
+declared: no release run has been made, and its bars would also refuse the three rows that
+`tb/pending` holds (below).
 
-Open, and listed here because no sign-off check fails on them:
+Closed: release 1.0 and its release run, global routing without overflow at the smaller die, the
+power target of release 1.1 (on `route-5`) and the idle power, the RTL with register classes and bank gates, the
+bench from drawn and all-ones start states, coverage and the mutant thresholds, the layout to GDS in
+every mode at both corners, production test on the final netlist (scan shift through all 24 chains,
+memory test through the TAP, four-state reset, capture of a macro's write data), the hand-off views
+and their read-back, and the implementation figures in the table above.
 
-- Size. The netlist is 97,176 cells against the estimate of 50,000 (within sign-off's ceiling of
-  150,000). The walk core alone is about 50,000 cells, and each register bit costs about three cells
-  in this library. The run record `trial-1` gives the breakdown.
+Open:
+
+- Area. The final layout has 14,879 um² of cells against the release's 14,500 um². Synthesis fell
+  by 1,039 um², but the gated subtrees' clock buffers and the hold buffers between gated and
+  ungated registers took part of it back, and three chain orders and two tree settings were tried
+  (`gating-1`). The scan flip-flop and its QN inverter (6,432 um²) stay on every bit, and most gated
+  banks keep the multiplexer of their sources.
+- Utilization. The floorplan script sizes the core for 56% without the taps and end caps, so the
+  final layout stands at 56.61% with them, within the implementation check's window of 1%.
+- Mutants. The check passes with 27 of 30 mutants caught in the whole draw and 17 of 20 in the
+  control draw. Every survivor differs from the RTL at its own module's outputs (`make proofs`,
+  tests/proofs). Survivors 16, 107 and 109 would be caught by bench runs that the locked bench
+  lacks, and `tb/pending` lists them. Survivors 0, 8 and 98 are argued not to reach the block's
+  pins, with no proof at the top level.
+- Start states. The bench compares port values only in valid beats, so it cannot catch a register
+  wrongly put in the data class when only its port values outside those beats change. A probe that
+  removed the reset of the index buffer's `e_slot` was not caught. The data class of each register
+  rests on reading the RTL.
+- Size. The netlist is 86,233 cells against the estimate of 50,000 (within sign-off's ceiling of
+  150,000). The run records `trial-1` and `breakdown-1` give the breakdown.
 - Factor-1 patches are accepted once every 6.93 cycles (bench figure `small_patch_cycles`), because
-  the factor unit takes six cycles a patch. The plan's review (case 12) expected a bypass to reach
-  one every two cycles. No target of the specification is set on this rate.
-- Mutants. In run `route-4` the check passes with 28 of 30 mutants caught in the whole draw and 18 of
-  20 in the control draw. Four survivors remain (the row planner's and the connectivity unit's idle
-  flags, the vertex packer's mid-beat flag, a ring comparison in the row planner); they are argued
-  equivalent from the RTL in the test note, with no proof run.
+  the factor unit takes six cycles a patch. No target of the specification is set on this rate.
 - Test mode at RTL. A unit testbench (`make wrapper-test`) checks the test-mode read data of each
   wrapper module on its own against the interface table, and the top-level bench checks the two index
   buffers' pattern through the ports. How the top level connects the inputs of the store and
@@ -90,13 +113,10 @@ Open, and listed here because no sign-off check fails on them:
   through store fetches and corner reads, and sign-off's design check fails a bench that reaches
   inside the design.
 - Production test. `make dft` simulates one fault site in capture (write-data bit 17 of `u_index0`).
-  `make scan-capture-macros` on run `route-4`'s netlist caught bit 17 of every macro's write data,
-  through the test-mode pattern for the index buffers and the patch store, and through other logic
-  for the reuse cache, whose pattern no capture has exercised. No pattern generation has been run,
-  so the stuck-at coverage of the scan patterns is not measured.
+  No pattern generation has been run, so the stuck-at coverage of the scan patterns is not measured.
+  `make scan-capture-macros` was last run on `route-4`'s netlist.
 - Every figure through the SRAMs is an estimate, because their timing views are typical only and
-  their power is what their Liberty states. Hold slack is +9.5 ps, and an integrating level should
-  expect a few picoseconds less in flat timing.
+  their power is what their Liberty states.
 
 ## Documents
 
