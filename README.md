@@ -72,8 +72,12 @@ coverage, mutants, gatesim, equiv, slack, clocks, power, ir, drc, lvs and the re
 and bounds and the connectivity unit's command slots were unpacked arrays whose entries load on
 gates of their own, and the reader made them memories with write ports on several clocks, which it
 could not map to registers. Commit 3377809 packs the four arrays, so every entry is a register, and
-the bench passes from every start state. The arrays' function is unchanged, but no whole sign-off
-has run on that commit, so the block is not signed off at release 1.1's RTL. Release 1.1 is not
+the bench passes from every start state. On its layout (run `route-6`) the `rtl` check reads the RTL
+and `equiv` passes, but `rtl` finds the 384 bits of the connectivity unit's `ix_data`, an output
+written in six gated slices, different from the RTL, while the project's equivalence job proves the
+same netlist equal to it; the cause is not found. That layout also leaves 7 edges over capacity at
+global route. No whole sign-off has run on that commit, so the block is not signed off at release
+1.1's RTL. Release 1.1 is not
 declared: no release run has been made, and its bars would also refuse the three rows that
 `tb/pending` holds (below).
 
