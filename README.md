@@ -63,8 +63,8 @@ whose readers a reset register qualifies have none, and banks that load under on
 clock from gates of 32 to 64 flip-flops, 252 clock gates in all against 20 before (the plan, section
 Register classes and clock gates). The scan chains are reordered within themselves by clock leaf once
 the tree is built, and the die is derived again from the smaller netlist. The run records
-`breakdown-1`, `floorplan-3`, `gating-1` and `route-5` give the breakdown of `route-4`, the outline
-trials, the layouts tried and the final figures.
+`breakdown-1`, `floorplan-3`, `gating-1`, `route-5` and `route-6` give the breakdown of `route-4`, the
+outline trials, the layouts tried and the final figures.
 
 Run `route-5` of commit bcf6a57 passed every check but one, 27 in all (lock, design, bench,
 coverage, mutants, gatesim, equiv, slack, clocks, power, ir, drc, lvs and the rest), and
@@ -90,6 +90,10 @@ and their read-back, and the implementation figures in the table above.
 
 Open:
 
+- Sign-off at release 1.1's RTL. `route-5` failed only `rtl`, which could not read four arrays.
+  With them packed (commit 3377809, run `route-6`), `rtl` reads the RTL but finds `ix_data` different
+  where the project's equivalence job finds it equal, and global routing leaves 7 edges over. A whole
+  sign-off of a layout without overflow at that commit remains to be run.
 - Area. The final layout has 14,879 um² of cells against the release's 14,500 um². Synthesis fell
   by 1,039 um², but the gated subtrees' clock buffers and the hold buffers between gated and
   ungated registers took part of it back, and three chain orders and two tree settings were tried
