@@ -143,7 +143,8 @@ The test command is
     make ci
 
 It runs the reference model's tests, the unit testbench of the macro wrappers, sign-off's lock,
-design and bench checks (with coverage and mutants), synthesis through global placement with its own
+design and bench checks (with coverage and mutants), the bench from drawn and all-ones start states
+(`make bench-starts` and its bad input), synthesis through global placement with its own
 checks, the equivalence of the placed netlist with the RTL, the floorplan check and sign-off's early
 check. It takes about 20 minutes on four free cores (33 minutes on three cores beside a whole
 sign-off).
@@ -156,7 +157,9 @@ repeats exactly, and every run above used `THREADS=8`.
 
 On a finished layout, `make handoff-check` reads the hand-off views back as the integrating level does,
 `make picture` draws `doc/layout.png` (placement by unit), `make congestion-picture` maps the global
-route's demand, `make hold-buffers` counts hold buffers by cause, `make scan-capture-macros` captures
+route's demand, `make hold-buffers` counts hold buffers by cause, `make area-breakdown` sums area and power by unit
+and cell class, `make bank-slack` lists each clock gate's enable slack and lead, `make idle-power`
+measures the power with no patch sent, `make proofs` runs the mutant survivors' miters, `make scan-capture-macros` captures
 a write-data bit of every macro on the final netlist, and, after the whole sign-off,
 `make integration-figures` prints the figures of the integration notes and `scripts/worst_paths.py`
 lists the worst endpoints of each mode and corner.
