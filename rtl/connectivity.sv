@@ -802,9 +802,10 @@ module connectivity (
     end
   end
 
-  // Gate the index slices
+  // Gate the index slices, each a register of its own that drives its part of the port
   for (genvar g = 0; g < 6; g++) begin : g_output
-    logic output_clock;
+    logic        output_clock;
+    logic [63:0] slice;
 
     clock_gate u_output_gate (
       .clk     (clk),
@@ -814,8 +815,10 @@ module connectivity (
     );
 
     always_ff @(posedge output_clock) begin
-      ix_data[64*g +: 64] <= packed_data[64*g +: 64];
+      slice <= packed_data[64*g +: 64];
     end
+
+    assign ix_data[64*g +: 64] = slice;
   end
 
   // Gate the group's side fields
