@@ -281,8 +281,24 @@ proofs:
 	done < tests/proofs/expected.txt; \
 	exit $$status
 
+# Next state of the connectivity unit's 384 index slices in a netlist, against the RTL's
+# definition. It stands in for the rtl check's registers item, which signoff/pending lists.
+SLICE_CHECK = python3 scripts/index_slice_check.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLICE_DRAWS ?= 4000
+.PHONY: index-slice-check ci-index-slice
+
+index-slice-check:
+	@test -f $(BUILD_DIR)/final.v || (echo "index-slice-check: no netlist $(BUILD_DIR)/final.v"; exit 1)
+	$(SLICE_CHECK) --draws $(SLICE_DRAWS) $(BUILD_DIR)/final.v
+	$(EXPECT_FAIL) 'INDEX SLICE CHECK FAIL' -- $(SLICE_CHECK) --draws 50 --bad $(BUILD_DIR)/final.v
+
+# The same on the placed netlist, as CI runs it
+ci-index-slice: $(BUILD_DIR)/place.v
+	$(SLICE_CHECK) --draws 1000 $(BUILD_DIR)/place.v
+	$(EXPECT_FAIL) 'INDEX SLICE CHECK FAIL' -- $(SLICE_CHECK) --draws 50 --bad $(BUILD_DIR)/place.v
+
 # Everything that CI runs, in the order that fails soonest
-ci: model wrapper-test wrapper-test-bad ci-signoff bench-starts bench-starts-bad ci-flow equiv signoff-early
+ci: model wrapper-test wrapper-test-bad ci-signoff bench-starts bench-starts-bad ci-flow equiv ci-index-slice signoff-early
 	@echo "ci: passed"
 
 # Production test and the implementation figures that sign-off does not measure
