@@ -229,7 +229,9 @@ foreach inst [$block getInsts] {
 # Every macro has a pin on each M4 track of its banks, so the wires into them fan
 # out over the first few micrometres in front of the edge. The index buffers share
 # one write-data bus, which runs along their pin edges from the packer between them,
-# so their lanes are twice as deep and reach round the corners into the middle.
+# so their lanes are four times as deep and reach round the corners into the middle.
+# At three times, the wires that turn round the north buffer's lower corner into
+# its first pins still left the last columns one track short (run record route-7).
 set pin_keepout 3.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -237,7 +239,7 @@ foreach inst [$block getInsts] {
   set depth $pin_keepout
   set reach 0.0
   if {[lsearch -exact [list $index_ne $index_se] $inst] >= 0} {
-    set depth [expr {3 * $pin_keepout}]
+    set depth [expr {4 * $pin_keepout}]
     set reach $depth
   }
   if {[$inst getOrient] eq "R0"} {

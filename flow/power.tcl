@@ -30,7 +30,17 @@ set m9_offset [expr {fmod($bump_pitch / 2 - 0.75 * $strap_pitch - $core_x + $bum
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Keep the M5 pairs out of the index buffers' last columns
+# Every read and write wire of the north index buffer turns round its lower corner
+# into the lane in front of its pin edge. A pair 1.2 um in front of that edge, and
+# then one just inside it, held the columns there one track short in global routing
+# (run record route-7). Each pair now stands 1.2 um inside the edge, over the macro,
+# which leaves the lane's last columns and the macro's first their M5 tracks; the
+# pair before it lies 4.2 um out in the lane.
+set index_edge [expr {[[[$block findInst u_index0.u_macro] getBBox] xMin] / double($dbu)}]
+set m5_pitch 5.4
+set m5_offset [expr {fmod($index_edge + 1.2 - $core_x, $m5_pitch)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 
 # Keep the M7 pairs off the index buffers' lanes
@@ -40,7 +50,6 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # shared pin edge, past the 36 nm pin shapes, so the pair lies over the macro
 # and the one before it at the lane's far side.
 set m7_pitch 10.8
-set index_edge [expr {[[[$block findInst u_index0.u_macro] getBBox] xMin] / double($dbu)}]
 set m7_offset [expr {fmod($index_edge + 0.07 - $core_x, $m7_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 1.0
