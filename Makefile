@@ -282,7 +282,7 @@ proofs:
 	exit $$status
 
 # Next state of the connectivity unit's 384 index slices in a netlist, against the RTL's
-# definition. It stands in for the rtl check's registers item, which signoff/pending lists.
+# definition. It stands in for the rtl check's registers item, which tb/pending lists.
 SLICE_CHECK = python3 scripts/index_slice_check.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLICE_DRAWS ?= 4000
 .PHONY: index-slice-check ci-index-slice
