@@ -315,13 +315,13 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its registers, latches, clock gates and macros at 244.7 to 279.9 ps and ``pclk``
-its 69 registers at 116.1 to 125.2 ps (``make clock-report``, run ``route-5``). Balancing them would
+with ``clk`` reaching its registers, latches, clock gates and macros at 226.8 to 269.7 ps and ``pclk``
+its registers at 112.7 to 121.1 ps (``make clock-report``, run ``route-7``). Balancing them would
 put a chain of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with
-it, to save only the hold buffers on paths between the two clocks. Of the 5,728 hold buffers of the
-final layout, 100 pad such paths and 91 of those also pad a path within one clock, so the trees'
-difference costs 9 buffers (``make hold-buffers``, run ``route-5``). Most hold buffers, 3,292, pad scan
-shift paths between neighbouring flip-flops, 132 pad macro inputs and 2,204 other paths within one
+it, to save only the hold buffers on paths between the two clocks. Of the 5,443 hold buffers of the
+final layout, 87 pad such paths and 71 of those also pad a path within one clock, so the trees'
+difference costs 16 buffers (``make hold-buffers``, run ``route-7``). Most hold buffers, 3,197, pad scan
+shift paths between neighbouring flip-flops, 97 pad macro inputs and 2,062 other paths within one
 clock.
 
 Register classes and clock gates
@@ -404,12 +404,14 @@ A bank keeps its multiplexer when:
 * it has under 32 bits and no other register on its enable
 * it loads every cycle
 
-The stated lead holds on the layout. In run ``route-5`` a gate's lead, the mean clock arrival at its
-flip-flops less the arrival at the gate, is 55.5 to 125.9 ps after the clock tree is built (median
-87.8 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
-meets its clock-gating check at SS. The worst of the bank gates, the batch port's output slices whose
-enable takes ``ds_ready``, has +66.9 ps after the clock-tree stage and +95.1 ps on the final layout,
-and the lanes' gates +30.1 and +43.2 ps (``make bank-slack``).
+The stated lead holds on the layout. In run ``route-7`` a bank gate's lead, the mean clock arrival at
+its flip-flops less the arrival at the gate, is 56.7 to 111.5 ps after the clock tree is built (median
+90.1 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
+meets its clock-gating check at SS. The worst of the bank gates, the batch port's first skid slice,
+whose enable takes ``ds_ready``, has +78.9 ps after the clock-tree stage, and the worst on the final
+layout, a map gate of the point dealer, +103.0 ps; the lanes' gates have +45.3 and +41.2 ps
+(``make bank-slack``, and the same script on the clock-tree stage). In ``route-5`` these were +66.9 and
++95.1 ps for the banks and +30.1 and +43.2 ps for the lanes.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -810,7 +812,7 @@ unit is instanced several times, bits are given per instance.
      - ``stage_valid``
      - 6
      - ``stage_take``
-   * - ``u_connectivity`` ``ix_data``
+   * - ``u_connectivity`` ``g_output[0..5].slice``, which drive ``ix_data``
      - 384
      - data
      - ``ix_valid``, ``ix_count``
@@ -987,9 +989,9 @@ flip-flops on one leaf net of the tree follow each other, which leaves fewer shi
 that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
 flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
 order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
-the reorder adds no latch. In run ``route-5`` it cut the steps between leaf nets from 9,063 to 3,889,
-and 3,292 hold buffers pad shift paths (7,494 on the first gated layout without the reorder, 3,640 in
-release 1.0).
+the reorder adds no latch. In run ``route-7`` it cut the steps between leaf nets from 9,124 to 3,663,
+and 3,197 hold buffers pad shift paths (3,292 in ``route-5``, 7,494 on the first gated layout without
+the reorder, 3,640 in release 1.0).
 
 ``scan_en`` is the test enable of every clock gate, so it opens every gate and a shift clocks every
 flip-flop. It also holds the macros idle. ``test_mode`` replaces each macro's read data with an
@@ -1040,7 +1042,8 @@ beside the index buffers' banks and the patch pins below the store's. Soft place
 strips between those three macros' backs and the die edge, so that no logic is placed across a macro
 from the rest of its cone. A soft blockage 3 um deep stands in front of every pin edge. The index
 buffers' write-data bus is shared and runs along both of their pin edges from the packer between them,
-so their lanes are 9 um deep and reach 9 um round the corners into the middle. The index buffers'
+so their lanes are 12 um deep and reach 12 um round the corners into the middle (9 um until run
+``route-7``, where the north buffer's lower corner still left global routing one track short). The index buffers'
 pin edges and inner edges also lie on the global router's 0.57 um grid, because a gcell that a macro
 edge cuts loses the tracks of its blocked part. A macro's origin also snaps to the 0.048 um M4 grid,
 so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 2.2 um below its upper
@@ -1050,7 +1053,9 @@ of M4, since a bank's pins take every M4 track in front of it.
 Power runs on M1 and M2 rails, M5 and M6 straps, a mesh on M7, and M8 and M9 straps for power alone.
 The M7 pairs repeat every 10.8 um, so one would fall in every lane in front of the index buffers. They
 are set so that a pair starts just inside the buffers' pin edge, which leaves the lane's last columns,
-where the read and write wires turn round the buffers' inner corners, their full M7 tracks.
+where the read and write wires turn round the buffers' inner corners, their full M7 tracks. The M5
+pairs, every 5.4 um, stand 1.2 um inside the same edge for the same reason, which leaves the lane's
+last columns and the macro's first their M5 tracks (run record ``route-7``).
 Signals use M1 to M7. Bumps stand on a 50 um grid, VDD and VSS alternating, fixed relative to the
 block's origin. The static drop limit is 3% at 1.25 times the power of the sustained maximum-factor
 workload, which is 2.4% at the workload's own power. At 65 to 80 mW the density is 2.8 to

@@ -24,28 +24,35 @@ Every clock gate takes ``clk`` directly and has ``scan_en`` as its test enable, 
 every flip-flop. In capture ``scan_en`` is low and each gate passes the clock only when its functional
 enable is high, so the patterns also test the gates' enables.
 
-The final layout of run ``route-4`` has 16,408 scan flip-flops and three lockup latches. Lengths count
+The final layout of run ``route-7`` has 16,408 scan flip-flops and ten lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
-clock is low.
+clock is low. Stitching puts a latch wherever a chain changes clock or steps more than 60 um, and the
+reorder by clock leaf after the tree keeps each chain's latches and ends (the plan, section Scan).
 
-.. list-table::
+.. list-table:: Chains of run ``route-7`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
    :header-rows: 1
    :widths: 30 20 50
 
    * - Chains
      - Length
-     - Lockup latches
+     - Lockup latches, after flip-flop
    * - 0
      - 683
-     - After flip-flop 63, between distant branches of the ``pclk`` tree, and after flip-flop 67,
-       where the chain passes from ``pclk`` to ``clk``
+     - 54, 65, 67 and 181 (the APB registers, their synchronizer and the step into the ``clk``
+       registers)
+   * - 16
+     - 684
+     - 648
+   * - 17
+     - 684
+     - 216, 231, 551 and 585 (between the patch store's output and the row planner)
    * - 18
      - 683
-     - After flip-flop 659, between distant branches of the ``clk`` tree
+     - 55
    * - 3, 6, 9, 12, 15, 21
      - 683
      - None
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 16, 17, 19, 20, 22, 23
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 19, 20, 22, 23
      - 684
      - None
 
@@ -132,7 +139,7 @@ Update-DR of ``BIST_START``, to the done flag of the memory-test controller. The
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-4``)
+.. list-table:: Memory test from the request to done (run ``route-7``, ``make bist-tap``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -204,6 +211,19 @@ Note that the testbench compares port values only in valid beats, so these runs 
 ports show outside them. A probe that took the reset off the index buffer's ``e_slot``, a control
 register that selects the tag onto ``ds_itag``, was not caught from any start. The class of each data
 register therefore rests on reading the RTL (the plan, section Register classes and clock gates).
+
+Index slices and sign-off's rtl check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``rtl`` check finds the next state of the connectivity unit's 384 index-slice registers
+(``g_output[0..5].slice``, which drive ``ix_data``) different from the RTL, on two layouts and two forms
+of the RTL, and names no cause (run records ``route-6`` and ``route-7``). ``make index-slice-check``
+stands in for that item: it evaluates the D input of each slice flip-flop of the final netlist through
+the cells' Liberty functions, for 4,000 drawn values of every register in the slices' cones, and
+compares it with ``packed_data`` as the RTL defines it. It found no mismatch on ``route-7``, and it
+fails when its model's two parity inputs are swapped. CI runs it on the placed netlist
+(``make ci-index-slice``). It does not judge the slices' clock-gate enable, which they share with the
+side fields that the check passes. The item stays open in ``tb/pending`` as a fault of the check.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
