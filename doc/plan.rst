@@ -1020,8 +1020,8 @@ The floorplan script derives the outline from these figures. The die's height is
 holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
 comes nearest the needed area is 547. The die is 243.216 x 152.010 um (36,971 um\ :sup:`2`), within
 the specification's die area of 39,102 um\ :sup:`2`, around a core of 238.896 x 147.690 um (4,424
-sites by 547 rows, 35,283 um\ :sup:`2`). The final layout of run ``route-5`` holds 14,879 um\ :sup:`2`
-of cells without taps, as estimated, and 56.6% with them, because the estimate leaves the taps and
+sites by 547 rows, 35,283 um\ :sup:`2`). The final layout of run ``route-7`` holds 14,909 um\ :sup:`2`
+of cells without taps (14,879 in ``route-5``), as estimated, and 56.7% with them, because the estimate leaves the taps and
 end caps out. The gap between the two index buffers on the east edge is 50.16 um (54.72 um in the
 larger die of release 1.0), and global placement holds the cells in it to half density (run record
 ``floorplan-3``).

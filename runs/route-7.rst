@@ -130,3 +130,96 @@ region adjustment in this project to cut tracks rather than add them (``floorpla
 
 Kept: xA, the lanes 12 um deep and the M5 pairs 1.2 um inside the index buffers' pin edge (commits
 7496119 and 19ac694). The committed flow rebuilt on the same netlist gave xJ's figures exactly.
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_ARGS="--record -j 6" CPUS=0-7 THREADS=8 DFT_CPUS=8-11`` ran on a clean checkout
+of commit 19ac694 with an empty build folder, beside the project's lock folder. While synthesis ran, the
+checkout was fast-forwarded to db3f9eb, which changes only ``tb/pending`` (the rtl row moved there from
+``signoff/pending``, since sign-off refuses two lists) and a comment in the Makefile; no stage's input
+changed. The build repeated xJ's global route (no edge over) and ended SIGNOFF OPEN: 27 checks passed,
+``rtl`` open on its ``tb/pending`` row, the rest not applicable. ``make dft`` passed inside the same run.
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 2655 s
+           fail registers: 384 of 16489 registers' next states differ from the RTL: u_walk_core.u_connectivity.g_output[0].slice[0], ...
+   PASS  mutants      2 of 2 items passed, 2993 s   (27 of 30, 17 of 20; survivors 0, 8, 16, 98, 107, 109 as in route-5)
+   PASS  routing      6 of 6 items passed, 7630 s
+   SIGNOFF OPEN tess_expander (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``route-5``
+     - ``route-7``
+     - Target of the release
+   * - Standard-cell area, final (sign-off ``cell_area_um2``)
+     - 14,879
+     - 14,909
+     - at most 14,500 (missed)
+   * - Utilization, taps included (``make check-implementation``)
+     - 56.61%
+     - 56.72%
+     - 56%, within the check's window of 1%
+   * - Edges over at global route, first and incremental
+     - 0 and 0
+     - 0 and 0
+     - none
+   * - Setup SS, hold FF, worst of four modes (sign-off ``slack``)
+     - +45.4 ps, +11.8 ps
+     - +32.0 ps, +9.9 ps
+     -
+   * - Static drop, worst rail, at 1.25 times the power (sign-off ``ir``, ``make ir-budget``)
+     - 1.23%
+     - 1.41% (VSS)
+     - at most 3%
+   * - Power, sustained maximum-factor section (sign-off ``power``)
+     - 41.94 mW
+     - 41.33 mW
+     - at most 49.7 mW
+   * - Idle power (``make idle-power``)
+     - 19.49 mW
+     - 18.88 mW
+     - measured
+   * - Hold buffers (``make hold-buffers``)
+     - 5,728
+     - 5,443
+     - counted by cause
+   * - SLVT share of the cells (``make check-implementation``)
+     - 14.8%
+     - 9.1%
+     - at most 32%
+   * - ``clk`` insertion and skew (``make check-implementation``)
+     - 244.7 to 279.9 ps, 35.2 ps
+     - 226.8 to 269.7 ps, 42.9 ps
+     -
+   * - Lockup latches
+     - 6
+     - 10
+     -
+
+Hold buffers by cause (``make hold-buffers``):
+
+.. code-block:: text
+
+   cause                               buffers  also func    after cts.def
+   (a) drives a macro input                 97          -               19
+   (b) clk/pclk crossing                    87         71                0
+   (c) scan shift (ends at SI)            3197        157              297
+   (d) other                              2062          -              318
+   total                                  5443                         634
+
+Area by class (``make area-breakdown``): flip-flops 6,007.3, reset and enable gates 1,237.5, QN
+inverters 428.3, clock gates 66.1, logic 5,864.7, clock tree 260.5, hold buffers 441.6, repair
+buffers 577.0, port buffers 22.0, lockup latches 2.4, ties 1.7, total 14,908.9 um\ :sup:`2`. Against
+``route-5`` the repair buffers grew by 41.5 um\ :sup:`2` and the clock tree fell by 12.3; the area
+target stays missed by 409 um\ :sup:`2`.
+
+``make index-slice-check`` on the final netlist: 265 registers in the cones, 4,000 draws, no mismatch;
+its bad input was rejected. Gate enables (``make bank-slack`` and the same script on the clock-tree
+stage): leads 56.7 to 111.5 ps, median 90.1 ps; worst bank gate +78.9 ps after the tree and +103.0 ps
+final; lanes' gates +45.3 and +41.2 ps.

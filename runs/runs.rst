@@ -138,3 +138,12 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 7 edges
      - 0
      - 12,331
+   * - ``route-7``
+     - GDS, index slices, deeper index lanes, whole sign-off (27 passed, ``rtl`` open as a fault of the check)
+     - 86,233
+     - +32.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 12,331
