@@ -14,6 +14,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # smaller die a tenth still left the gcells in front of the index buffers' pin
 # edges one track over, so only a twentieth is held back.
 set_global_routing_layer_adjustment M4 0.05
+
+# Hold back a tenth of M6, where the wires into the index buffers' first pins go
+# With M4's pin banks full, the wires that turn round the north buffer's lower corner
+# into its pins come in on M6, and with a quarter of M6 held back the last columns
+# there were one track short; 0.15 moved the edge to the west ports (run record route-8).
+set_global_routing_layer_adjustment M6 0.10
 global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
 # Repair on the global routes at both corners, then route the changes again
