@@ -282,7 +282,8 @@ proofs:
 	exit $$status
 
 # Next state of the connectivity unit's 384 index slices in a netlist, against the RTL's
-# definition. It stands in for the rtl check's registers item, which tb/pending lists.
+# definition. It stood in for the rtl check's registers item until that check passed on the
+# slots' packed ports (run record route-8), and stays as a quick check of the slices in CI.
 SLICE_CHECK = python3 scripts/index_slice_check.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLICE_DRAWS ?= 4000
 .PHONY: index-slice-check ci-index-slice

@@ -8,8 +8,9 @@ fan-in cone, and compares it with packed_data as the RTL defines it (connectivit
 triangles as triples"; connectivity_slot.sv). A register's value is what it stores: a cell's QN
 output reads its complement. Scan muxes are read with scan_en at 0.
 
-It stands in for the part of sign-off's rtl check that the README lists as open. It does not judge
-the clock gates' enables, which that check's other items and the gate-level bench cover.
+It stood in for sign-off's rtl check on the slices while that check found them different (run
+records route-6 and route-7), and stays as a quick check of them on the placed netlist. It does not
+judge the clock gates' enables, which the rtl check and the gate-level bench cover.
 
 --bad evaluates the model with the two parity registers swapped, and must then report mismatches.
 """
