@@ -124,8 +124,9 @@ Plan review
      - serious
      - A global-route trial of the ``route-4`` netlist at the derived outline comes before the RTL
        work, and the east side is arranged to keep the gap's tracks.
-     - Outline trial, run record ``floorplan-3``. Zero overflow at the final layout, run ``route-7``
-       (``route-6`` left 7 edges at the north index buffer's corner; ``route-7`` records the fix)
+     - Outline trial, run record ``floorplan-3``. Zero overflow at the final layout, run ``route-8``
+       (``route-6`` left 7 edges at the north index buffer's corner, ``route-7`` records the fix, and
+       ``route-8`` the M6 setting that the one-row-taller die needed)
    * - 17
      - A 10% area cut is about all that the register changes can remove. The scan flip-flops and their
        QN inverters stay, and the registers' enable and reset gates go, less the new clock gates, their
@@ -135,7 +136,7 @@ Plan review
      - A breakdown of the ``route-4`` layout by unit and cell class gives the estimate before the RTL
        changes.
      - Area breakdown and estimate, run records ``breakdown-1`` and ``route-5``; final area in
-       ``route-7``
+       ``route-8``
    * - 18
      - Chains are stitched after placement, before any leaf of the clock tree exists, and ordering them
        by gate group would lengthen the steps between groups and add lockup latches in the congested
@@ -143,7 +144,7 @@ Plan review
      - minor
      - Chains stay stitched by placement and are reordered within themselves after the clock tree, at
        unchanged lengths. Hold buffers are counted by cause.
-     - Chain reorder and hold buffers by cause, runs ``route-5`` and ``route-7``. ``make dft`` (chains within one
+     - Chain reorder and hold buffers by cause, runs ``route-5``, ``route-7`` and ``route-8``. ``make dft`` (chains within one
        flip-flop)
    * - 19
      - A bank behind a gate has buffer levels behind the ``ICGx1``, so its enable must arrive early.
@@ -154,8 +155,8 @@ Plan review
      - Gates of 32 to 64 flip-flops, with wide banks split over several gates. Whether a bank is gated
        is judged at RTL time from the enable slacks of ``route-4`` against a lead of 75 ps, and a late
        enable keeps its multiplexer.
-     - Enable slack of the placed gates at the slow corner against the lead, runs ``route-5`` and
-       ``route-7``.
+     - Enable slack of the placed gates at the slow corner against the lead, runs ``route-5``,
+       ``route-7`` and ``route-8``.
        Sign-off's setup slack, which includes the clock-gating checks
    * - 20
      - Every check in CI runs the RTL from a zero start, and only sign-off's gate-level check starts

@@ -315,13 +315,13 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its registers, latches, clock gates and macros at 226.8 to 269.7 ps and ``pclk``
-its registers at 112.7 to 121.1 ps (``make clock-report``, run ``route-7``). Balancing them would
+with ``clk`` reaching its registers, latches, clock gates and macros at 231.1 to 277.3 ps and ``pclk``
+its registers at 100.8 to 108.4 ps (``make clock-report``, run ``route-8``). Balancing them would
 put a chain of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with
-it, to save only the hold buffers on paths between the two clocks. Of the 5,443 hold buffers of the
-final layout, 87 pad such paths and 71 of those also pad a path within one clock, so the trees'
-difference costs 16 buffers (``make hold-buffers``, run ``route-7``). Most hold buffers, 3,197, pad scan
-shift paths between neighbouring flip-flops, 97 pad macro inputs and 2,062 other paths within one
+it, to save only the hold buffers on paths between the two clocks. Of the 6,778 hold buffers of the
+final layout, 131 pad such paths and 102 of those also pad a path within one clock, so the trees'
+difference costs 29 buffers (``make hold-buffers``, run ``route-8``). Most hold buffers, 3,972, pad scan
+shift paths between neighbouring flip-flops, 116 pad macro inputs and 2,559 other paths within one
 clock.
 
 Register classes and clock gates
@@ -404,14 +404,14 @@ A bank keeps its multiplexer when:
 * it has under 32 bits and no other register on its enable
 * it loads every cycle
 
-The stated lead holds on the layout. In run ``route-7`` a bank gate's lead, the mean clock arrival at
-its flip-flops less the arrival at the gate, is 56.7 to 111.5 ps after the clock tree is built (median
-90.1 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
-meets its clock-gating check at SS. The worst of the bank gates, the batch port's first skid slice,
-whose enable takes ``ds_ready``, has +78.9 ps after the clock-tree stage, and the worst on the final
-layout, a map gate of the point dealer, +103.0 ps; the lanes' gates have +45.3 and +41.2 ps
-(``make bank-slack``, and the same script on the clock-tree stage). In ``route-5`` these were +66.9 and
-+95.1 ps for the banks and +30.1 and +43.2 ps for the lanes.
+The stated lead holds on the layout. In run ``route-8`` a bank gate's lead, the mean clock arrival at
+its flip-flops less the arrival at the gate, is 54.5 to 138.3 ps after the clock tree is built (median
+91.3 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
+meets its clock-gating check at SS. The worst of the bank gates, the batch port's second output slice,
+whose enable takes ``ds_ready``, has +57.6 ps after the clock-tree stage and +86.6 ps on the final
+layout; the lanes' gates have +30.7 and +34.9 ps (``make bank-slack``, and the same script on the
+clock-tree stage). In ``route-7`` these were +78.9 and +103.0 ps for the banks and +45.3 and +41.2 ps
+for the lanes, in ``route-5`` +66.9 and +95.1 ps and +30.1 and +43.2 ps.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -989,9 +989,9 @@ flip-flops on one leaf net of the tree follow each other, which leaves fewer shi
 that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
 flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
 order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
-the reorder adds no latch. In run ``route-7`` it cut the steps between leaf nets from 9,124 to 3,663,
-and 3,197 hold buffers pad shift paths (3,292 in ``route-5``, 7,494 on the first gated layout without
-the reorder, 3,640 in release 1.0).
+the reorder adds no latch. In run ``route-8`` it cut the steps between leaf nets from 9,051 to 4,504,
+and 3,972 hold buffers pad shift paths (3,197 in ``route-7``, where it left 3,663 steps, 3,292 in
+``route-5``, 7,494 on the first gated layout without the reorder, 3,640 in release 1.0).
 
 ``scan_en`` is the test enable of every clock gate, so it opens every gate and a shift clocks every
 flip-flop. It also holds the macros idle. ``test_mode`` replaces each macro's read data with an
@@ -1018,11 +1018,12 @@ repair it needs 14,879 / 0.56 + 8,730 = 35,300 um\ :sup:`2` of core.
 The floorplan script derives the outline from these figures. The die's height is a whole number of
 0.27 um rows plus a margin of 2.16 um above and below, its width is 1.6 times its height, and the core
 holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
-comes nearest the needed area is 547. The die is 243.216 x 152.010 um (36,971 um\ :sup:`2`), within
-the specification's die area of 39,102 um\ :sup:`2`, around a core of 238.896 x 147.690 um (4,424
-sites by 547 rows, 35,283 um\ :sup:`2`). The final layout of run ``route-7`` holds 14,909 um\ :sup:`2`
-of cells without taps (14,879 in ``route-5``), as estimated, and 56.7% with them, because the estimate leaves the taps and
-end caps out. The gap between the two index buffers on the east edge is 50.16 um (54.72 um in the
+comes nearest the needed area is 548 for the netlist of run ``route-8`` (547 until ``route-7``). The
+die is 243.648 x 152.280 um (37,103 um\ :sup:`2`), within the specification's die area of 39,102
+um\ :sup:`2`, around a core of 239.328 x 147.960 um (4,432 sites by 548 rows, 35,411 um\ :sup:`2`).
+The final layout of run ``route-8`` holds 14,967 um\ :sup:`2` of cells without taps (14,879 in
+``route-5``, 14,909 in ``route-7``), near the estimate of 14,949, and 56.66% with them, because the
+estimate leaves the taps and end caps out. The gap between the two index buffers on the east edge is 50.16 um (54.72 um in the
 larger die of release 1.0), and global placement holds the cells in it to half density (run record
 ``floorplan-3``).
 
@@ -1047,8 +1048,11 @@ so their lanes are 12 um deep and reach 12 um round the corners into the middle 
 pin edges and inner edges also lie on the global router's 0.57 um grid, because a gcell that a macro
 edge cuts loses the tracks of its blocked part. A macro's origin also snaps to the 0.048 um M4 grid,
 so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 2.2 um below its upper
-edge. Global routing holds back a quarter of each layer's tracks for detailed routing, but only a tenth
-of M4, since a bank's pins take every M4 track in front of it.
+edge. Global routing holds back a quarter of each layer's tracks for detailed routing, but only a
+twentieth of M4, since a bank's pins take every M4 track in front of it, and a tenth of M6, on which
+the wires into the index buffers' first pins come in (run record ``route-8``: with one more row the
+buffers stand 0.57 um further east, and a quarter of M6 left the north buffer's corner one track
+short again).
 
 Power runs on M1 and M2 rails, M5 and M6 straps, a mesh on M7, and M8 and M9 straps for power alone.
 The M7 pairs repeat every 10.8 um, so one would fall in every lane in front of the index buffers. They

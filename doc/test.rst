@@ -24,12 +24,12 @@ Every clock gate takes ``clk`` directly and has ``scan_en`` as its test enable, 
 every flip-flop. In capture ``scan_en`` is low and each gate passes the clock only when its functional
 enable is high, so the patterns also test the gates' enables.
 
-The final layout of run ``route-7`` has 16,408 scan flip-flops and ten lockup latches. Lengths count
+The final layout of run ``route-8`` has 16,408 scan flip-flops and six lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
 clock is low. Stitching puts a latch wherever a chain changes clock or steps more than 60 um, and the
 reorder by clock leaf after the tree keeps each chain's latches and ends (the plan, section Scan).
 
-.. list-table:: Chains of run ``route-7`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
+.. list-table:: Chains of run ``route-8`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -38,21 +38,21 @@ reorder by clock leaf after the tree keeps each chain's latches and ends (the pl
      - Lockup latches, after flip-flop
    * - 0
      - 683
-     - 54, 65, 67 and 181 (the APB registers, their synchronizer and the step into the ``clk``
+     - 45 and 67 (the APB registers' synchronizer into their read data, and the step into the ``clk``
        registers)
-   * - 16
+   * - 10
      - 684
-     - 648
+     - 632 (between the vertex merge and the batch port)
    * - 17
      - 684
-     - 216, 231, 551 and 585 (between the patch store's output and the row planner)
+     - 182 and 197 (between the row planner and the patch store's output)
    * - 18
      - 683
-     - 55
+     - 30 (between the batch port and the index buffer)
    * - 3, 6, 9, 12, 15, 21
      - 683
      - None
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 19, 20, 22, 23
+   * - 1, 2, 4, 5, 7, 8, 11, 13, 14, 16, 19, 20, 22, 23
      - 684
      - None
 
@@ -139,7 +139,7 @@ Update-DR of ``BIST_START``, to the done flag of the memory-test controller. The
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-7``, ``make bist-tap``)
+.. list-table:: Memory test from the request to done (run ``route-8``, ``make bist-tap``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -215,15 +215,17 @@ register therefore rests on reading the RTL (the plan, section Register classes 
 Index slices and sign-off's rtl check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``rtl`` check finds the next state of the connectivity unit's 384 index-slice registers
-(``g_output[0..5].slice``, which drive ``ix_data``) different from the RTL, on two layouts and two forms
-of the RTL, and names no cause (run records ``route-6`` and ``route-7``). ``make index-slice-check``
-stands in for that item: it evaluates the D input of each slice flip-flop of the final netlist through
-the cells' Liberty functions, for 4,000 drawn values of every register in the slices' cones, and
-compares it with ``packed_data`` as the RTL defines it. It found no mismatch on ``route-7``, and it
-fails when its model's two parity inputs are swapped. CI runs it on the placed netlist
-(``make ci-index-slice``). It does not judge the slices' clock-gate enable, which they share with the
-side fields that the check passes. The item stays open in ``tb/pending`` as a fault of the check.
+On ``route-6`` and ``route-7``, sign-off's ``rtl`` check found the next state of the connectivity
+unit's 384 index-slice registers (``g_output[0..5].slice``, which drive ``ix_data``) different from the
+RTL and named no cause. Their next state is computed through ``connectivity_slot``, which was the only
+module with unpacked array ports; with those ports packed (commit 1594a3a, behaviour unchanged, proved
+module against module for each ``SLOT``), the check passes on ``route-8``, with 4 of its 51,166 compare
+points (bit 7 of four dividers' partial remainders) resting on its random runs rather than a proof.
+``make index-slice-check``, which stood in for the item meanwhile, stays: it evaluates the D input of
+each slice flip-flop of a netlist through the cells' Liberty functions, for 4,000 drawn values of
+every register in the slices' cones, against ``packed_data`` as the RTL defines it, and fails when its
+model's two parity inputs are swapped. CI runs it on the placed netlist (``make ci-index-slice``). It
+does not judge the slices' clock-gate enable.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
