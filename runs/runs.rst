@@ -147,3 +147,12 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 0
      - 0
      - 12,331
+   * - ``route-8``
+     - GDS, packed slot ports, M6 held back a tenth, whole sign-off (SIGNOFF PASS, 28 passed)
+     - 87,034
+     - +40.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 12,394

@@ -13,45 +13,43 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `route-7`, a whole `make signoff SIGNOFF_ARGS="--record -j 6"` on a clean
-checkout of commit 19ac694 (fast-forwarded during synthesis to db3f9eb, which moves one row of the
-open-items list; run record `runs/route-7.rst`) with an empty build folder: it rebuilt the block from
-synthesis to GDS, wrote the hand-off views, passed `make dft` and 27 sign-off checks, and gave SIGNOFF
-OPEN, because the `rtl` check stands open on a row that lists it as a fault of the check (see Status).
-The bench figures are from the sign-off's bench check. Paths through the SRAMs are estimates, because
-the macros have typical timing views only.
+Figures come from run `route-8`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=0-7 THREADS=8
+DFT_CPUS=8-11` on a clean checkout of commit ffacaf0 with an empty build folder (run record
+`runs/route-8.rst`): it rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
+`make dft`, and gave SIGNOFF PASS with 28 checks passed. The bench figures are from the sign-off's
+bench check. Paths through the SRAMs are estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +32.0 ps worst slack, all four modes | sign-off `slack` |
-| Hold at FF | 8 ps uncertainty | +9.9 ps worst slack, all four modes | sign-off `slack` |
+| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +40.1 ps worst slack, all four modes | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +11.5 ps worst slack, all four modes | sign-off `slack` |
 | APB and TCK | 200 MHz and 25 MHz, asynchronous | met, crossings bounded by one core period | sign-off `slack`, `crossings` |
 | Port budgets | patch 355 ps, batch 445 ps, APB 45%, TAP and scan 40% | met | sign-off `slack` |
-| Clock-gate enables | met at SS | worst bank gate +103.0 ps, lanes' gates +41.2 ps | sign-off `slack`, `make bank-slack` |
+| Clock-gate enables | met at SS | worst bank gate +86.6 ps, lanes' gates +34.9 ps | sign-off `slack`, `make bank-slack` |
 | Slew, capacitance, fanout | Liberty limits, 60 ps at every output | met | sign-off `electrical` |
 | First batch after acceptance | at most 24 cycles | 18 cycles | bench `workload` |
 | Quad, integer, factor 16, generation | 37 cycles | 37 cycles | bench `workload` |
 | Quad, integer, factor 16, output | about 48 cycles | 48 cycles | bench `workload` |
-| Size | about 50,000 instances | 86,233 cells synthesized, 100,004 placed without taps and fill | synthesis, `make check-implementation` |
-| Standard-cell area (release 1.1) | at most 14,500 um² | 14,909 um², 5.5% less than 15,774 um² in `route-4`; missed | sign-off `cell_area_um2`, `make area-breakdown` |
-| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 41.33 mW (55.18 mW in `route-4`) | sign-off `power` |
-| Idle power, clock running and no patch (release 1.1) | measured | 18.88 mW | `make idle-power` |
-| Vt mix | SLVT at most 32% of cells | 9.1% | `make check-implementation` |
-| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 243.216 x 152.010 um (1.6000:1, 36,971 um²), 56.72% with taps | `make check-implementation`, sign-off `goals` |
+| Size | about 50,000 instances | 87,034 cells synthesized, 101,068 placed without taps and fill | synthesis, `make check-implementation` |
+| Standard-cell area (release 1.1) | at most 14,500 um² | 14,967 um², 5.1% less than 15,774 um² in `route-4`; missed (best 14,879 in `route-5`) | sign-off `cell_area_um2`, `make area-breakdown` |
+| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 41.77 mW (55.18 mW in `route-4`) | sign-off `power` |
+| Idle power, clock running and no patch (release 1.1) | measured | 19.09 mW | `make idle-power` |
+| Vt mix | SLVT at most 32% of cells | 12.2% | `make check-implementation` |
+| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 243.648 x 152.280 um (1.6000:1, 37,103 um²), 56.66% with taps | `make check-implementation`, sign-off `goals` |
 | Pin sides and macros | patch west, batch east, APB, TAP and scan south | as planned, macros R0 or MY | `make check-implementation` |
 | Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/route-7.rst |
-| Scan | 24 chains within one flop | 683 to 684 flip-flops, 10 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
+| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/route-8.rst |
+| Scan | 24 chains within one flop | 683 to 684 flip-flops, 6 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
 | BIST through the TAP on the final netlist | March, all eight macros | passes in 5,139 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Index slices' next state in the final netlist (stands in for the open `rtl` item) | equal to the RTL | 384 bits, 4,000 drawn register states, no mismatch; bad model rejected | `make index-slice-check` |
+| Final netlist against the RTL | equal | 16,486 of 16,490 registers' next states proved, 4 rest on 64 random runs of 20,000 cycles; index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
 | RTL from drawn and all-ones start states | bench passes | 48 of 48 runs pass, a register left without its reset fails | `make bench-starts`, `make bench-starts-bad` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.78%, VSS 1.13% at 41.3 mW (TT, sustained maximum-factor section); 1.41% at 1.25 times that power | sign-off `ir` |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.89%, VSS 1.19% at 41.8 mW (TT, sustained maximum-factor section); 1.48% at 1.25 times that power | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
 | Hand-off views | read back by the integrating level | pass at SS and FF | `make handoff-check`, `make check-abstract` |
-| Hold buffers (release 1.1) | counted by cause | 5,443: 97 at macro inputs, 87 between `clk` and `pclk`, 3,197 on shift paths, 2,062 other | `make hold-buffers` |
-| Clock trees | no target set | `clk` 226.8 to 269.7 ps, skew 42.9 ps; `pclk` 112.7 to 121.1 ps | `make clock-report` |
+| Hold buffers (release 1.1) | counted by cause | 6,778: 116 at macro inputs, 131 between `clk` and `pclk`, 3,972 on shift paths, 2,559 other | `make hold-buffers` |
+| Clock trees | no target set | `clk` 231.1 to 277.3 ps, skew 46.2 ps; `pclk` 100.8 to 108.4 ps | `make clock-report` |
 
 ## Status
 
@@ -65,44 +63,49 @@ whose readers a reset register qualifies have none, and banks that load under on
 clock from gates of 32 to 64 flip-flops, 252 clock gates in all against 20 before (the plan, section
 Register classes and clock gates). The scan chains are reordered within themselves by clock leaf once
 the tree is built, and the die is derived again from the smaller netlist. The run records
-`breakdown-1`, `floorplan-3`, `gating-1`, `route-5`, `route-6` and `route-7` give the breakdown of `route-4`, the
+`breakdown-1`, `floorplan-3`, `gating-1`, `route-5` to `route-8` give the breakdown of `route-4`, the
 outline trials, the layouts tried and the final figures.
 
 Run `route-5` of commit bcf6a57 passed 27 checks; its `rtl` check could not read four unpacked arrays
-written on per-entry gates, which commit 3377809 packs. On that RTL (`route-6`) the `rtl` check read
-the RTL but found the 384 bits of the connectivity unit's index output different, and global routing
-left 7 edges over. Run `route-7` closes the layout side: the index gap's blockage now reaches both
-index buffers, the buffers' lanes are 12 um deep and the M5 pairs stand 1.2 um inside their pin edge,
-so global routing ends without overflow (eleven trials in the run record). Its whole sign-off gave
-SIGNOFF OPEN: 27 checks passed and `rtl` is open. That check still finds the 384 index-slice registers'
-next states different from the RTL and names no cause, while `make index-slice-check` finds each
-slice's input in the final netlist equal to the RTL's definition for 4,000 drawn states of every
-register in its cone, sign-off's `gatesim` passes, `equiv` ties the netlist to synthesis, and the
-equivalence job ties the placed netlist to the RTL. `tb/pending` lists the item with a reason that
-starts with `tool:`, and the slice check stands in for it. `runs/signoff.csv` holds `route-7`'s
-figures. The block is therefore not signed off (SIGNOFF PASS) at release
-1.1's RTL, and release 1.1 is not declared: no release run was made, because the release bars admit
-nothing open and `tb/pending` holds the `rtl` row and the three mutant survivors below.
+written on per-entry gates, which commit 3377809 packs. On that RTL (`route-6`) and on `route-7` the
+`rtl` check found the 384 index-slice registers of the connectivity unit different from the RTL and
+named no cause, while the project's probes found them equal. Their next state is computed through
+`connectivity_slot`, the only module with unpacked array ports; commit 1594a3a packs those ports,
+without a change of behaviour (proved module against module), and `route-8` took the new RTL to a whole
+sign-off: SIGNOFF PASS, 28 checks passed, `make dft` passed. The one-row-taller die that the new
+netlist gives moved the index buffers one gcell east and left two global-route edges over at the north
+buffer's corner, which holding back a tenth of M6 instead of a quarter clears (six trials in the run
+record). `runs/signoff.csv` holds `route-8`'s figures.
 
-Closed: release 1.0 and its release run, global routing without overflow at the smaller die (`route-7`), the
-power target of release 1.1 (`route-7`) and the idle power, the RTL with register classes and bank gates, the
-bench from drawn and all-ones start states, coverage and the mutant thresholds, the layout to GDS in
-every mode at both corners, production test on the final netlist (scan shift through all 24 chains,
-memory test through the TAP, four-state reset, capture of a macro's write data), the hand-off views
-and their read-back, and the implementation figures in the table above.
+Release 1.1 is not declared, and no release run was made. The release bars admit nothing open, and
+`tb/pending` lists mutant survivors 16, 107 and 109, each of which needs a bench run that the locked
+bench lacks (see Open). A release run would also take a second whole run from the commit that holds
+`route-8`'s figures.
+
+Closed: release 1.0 and its release run, SIGNOFF PASS at release 1.1's RTL (`route-8`), global routing
+without overflow at the smaller die (`route-8`), the power target of release 1.1 (`route-8`) and the idle
+power, the RTL with register classes and bank gates, the bench from drawn and all-ones start states,
+coverage and the mutant thresholds, the layout to GDS in every mode at both corners, production test
+on the final netlist (scan shift through all 24 chains, memory test through the TAP, four-state
+reset, capture of a macro's write data), the hand-off views and their read-back, and the
+implementation figures in the table above.
 
 Open:
 
-- Sign-off at release 1.1's RTL. `route-7` ends SIGNOFF OPEN on the `rtl` check's registers item,
-  listed in `tb/pending` as a fault of the check (`make index-slice-check` stands in), so neither
-  SIGNOFF PASS nor the release run is reached.
-- Area. The final layout has 14,909 um² of cells against the release's 14,500 um². Synthesis fell
-  by 1,039 um², but the gated subtrees' clock buffers and the hold buffers between gated and
-  ungated registers took part of it back, and three chain orders and two tree settings were tried
-  (`gating-1`). The scan flip-flop and its QN inverter (6,432 um²) stay on every bit, and most gated
-  banks keep the multiplexer of their sources.
+- Release 1.1. Not declared: `tb/pending` holds mutant survivors 16, 107 and 109, which the release
+  bars do not admit, and no release run was made.
+- Area. The final layout has 14,967 um² of cells against the release's 14,500 um² (best 14,879 in
+  `route-5`, 14,909 in `route-7`). Synthesis fell by 1,039 um² from `route-4`, but the gated subtrees'
+  clock buffers and the hold buffers between gated and ungated registers took part of it back, and
+  three chain orders and two tree settings were tried (`gating-1`). In `route-8` the hold buffers
+  take 560 um² (442 in `route-7`): the reorder by clock leaf left 4,504 steps between leaves against
+  3,663, and 3,972 hold buffers pad shift paths. The packed slot ports added 63 um² at synthesis.
+  The scan flip-flop and its QN inverter (6,434 um²) stay on every bit, and most gated banks keep the
+  multiplexer of their sources.
+- Sign-off's `rtl` check proves 16,486 of the 16,490 registers' next states; bit 7 of the partial
+  remainder of four of the factor unit's dividers rests on its 64 random runs of 20,000 cycles.
 - Utilization. The floorplan script sizes the core for 56% without the taps and end caps, so the
-  final layout stands at 56.72% with them, within the implementation check's window of 1%.
+  final layout stands at 56.66% with them, within the implementation check's window of 1%.
 - Mutants. The check passes with 27 of 30 mutants caught in the whole draw and 17 of 20 in the
   control draw. Every survivor differs from the RTL at its own module's outputs (`make proofs`,
   tests/proofs). Survivors 16, 107 and 109 would be caught by bench runs that the locked bench
@@ -112,7 +115,7 @@ Open:
   wrongly put in the data class when only its port values outside those beats change. A probe that
   removed the reset of the index buffer's `e_slot` was not caught. The data class of each register
   rests on reading the RTL.
-- Size. The netlist is 86,233 cells against the estimate of 50,000 (within sign-off's ceiling of
+- Size. The netlist is 87,034 cells against the estimate of 50,000 (within sign-off's ceiling of
   150,000). The run records `trial-1` and `breakdown-1` give the breakdown.
 - Factor-1 patches are accepted once every 6.93 cycles (bench figure `small_patch_cycles`), because
   the factor unit takes six cycles a patch. No target of the specification is set on this rate.
@@ -155,7 +158,7 @@ sign-off).
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
 the hand-off views (`make handoff`: LEF, Liberty and SPEF by corner, netlist, SDC by mode), runs the
 production-test and implementation checks on the final netlist (`make dft`) and then the whole sign-off
-(about two and a half hours, up to 38 GB). Set `CPUS` and `THREADS` to pin the layout's cores. A layout
+(one and a half to two and a half hours, up to 38 GB; `route-8` took about 90 minutes). Set `CPUS` and `THREADS` to pin the layout's cores. A layout
 repeats exactly, and every run above used `THREADS=8`.
 
 On a finished layout, `make handoff-check` reads the hand-off views back as the integrating level does,
