@@ -40,8 +40,8 @@ and the slot picks its command's value with an explicit multiplexer. The stage r
 names are unchanged. A miter of the old and the new slot module is unsatisfiable for each of the 16
 ``SLOT`` values and satisfiable with the parity inputs swapped; the bench's twelve runs pass on the RTL.
 Synthesis gives 87,034 cells and 12,394.1 um\ :sup:`2` against 86,233 and 12,330.9 um\ :sup:`2` of
-``route-7`` (+801 cells, +63.3 um\ :sup:`2`): the explicit multiplexers are mapped differently from the
-array index.
+``route-7`` (+801 cells, +63.3 um\ :sup:`2`). The slot's selection is the only change, so the
+difference comes from how synthesis maps the explicit multiplexers; it was not analysed further.
 
 Global route
 ------------
