@@ -201,3 +201,15 @@ clock-tree stage): bank gates' leads 54.5 to 138.3 ps, median 91.3 ps, after the
 (the batch port's second output slice) +57.6 ps after the tree and +86.6 ps final; lanes' gates +30.7
 and +34.9 ps. View latencies at a 20 ps pin transition: ``clk`` 189.6 to 228.4 ps at SS and 113.7 to
 145.9 ps at FF (``make view-figures``).
+
+A probe after the run
+---------------------
+
+The slot's explicit multiplexers cost 801 cells and 63 um\ :sup:`2`. A second form, not committed,
+keeps the packed ports but rebuilds two-entry arrays inside the module and picks from them by the
+same array index as before. Synthesis of that RTL gives a netlist byte for byte equal to ``route-7``'s
+(86,233 cells, 12,330.9 um\ :sup:`2`), and ``signoff run --only rtl`` with that RTL on ``route-7``'s
+build passed (7 of 7 items, 1,681 s; 9 of 51,165 compare points rest on its random runs). So the
+unpacked ports alone set the slices apart for the check. That RTL with ``route-7``'s global-route
+setting would rebuild ``route-7``'s layout (14,909 um\ :sup:`2`, 5,443 hold buffers); no whole run of it
+was made, and how the M6 setting of commit ffacaf0 routes that netlist is not known.

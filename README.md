@@ -99,7 +99,9 @@ Open:
   clock buffers and the hold buffers between gated and ungated registers took part of it back, and
   three chain orders and two tree settings were tried (`gating-1`). In `route-8` the hold buffers
   take 560 um² (442 in `route-7`): the reorder by clock leaf left 4,504 steps between leaves against
-  3,663, and 3,972 hold buffers pad shift paths. The packed slot ports added 63 um² at synthesis.
+  3,663, and 3,972 hold buffers pad shift paths. The packed slot ports added 63 um² at synthesis; a
+  form that keeps the array index inside the slot synthesizes to `route-7`'s netlist and passes the
+  `rtl` check on `route-7`'s layout (run record `route-8`, probe), but has had no whole run.
   The scan flip-flop and its QN inverter (6,434 um²) stay on every bit, and most gated banks keep the
   multiplexer of their sources.
 - Sign-off's `rtl` check proves 16,486 of the 16,490 registers' next states; bit 7 of the partial
