@@ -48,72 +48,66 @@ module connectivity_slot #(
 
   assign part = second;
 
-  // The command that this slot belongs to
-  logic [7:0] near;
-  logic [7:0] far;
-  logic [7:0] mid;
-  logic [7:0] minor_middle;
-  logic [7:0] first;
-  logic [7:0] minor_start;
-  logic [7:0] minor_end;
-  logic [7:0] last;
-  logic       desc;
-  logic       minor_descending;
-  logic       swapped;
-  logic       odd_parity;
+  // The two commands' values as arrays, the second command's at index 1
+  logic [7:0] near [2];
+  logic [7:0] far [2];
+  logic [7:0] mid [2];
+  logic [7:0] minor_middle [2];
+  logic [7:0] first [2];
+  logic [7:0] minor_start [2];
+  logic [7:0] minor_end [2];
+  logic [7:0] last [2];
 
-  assign near = part ? major_near[15:8] : major_near[7:0];
-  assign far = part ? major_far[15:8] : major_far[7:0];
-  assign mid = part ? major_mid[15:8] : major_mid[7:0];
-  assign minor_middle = part ? minor_mid[15:8] : minor_mid[7:0];
-  assign first = part ? major_first[15:8] : major_first[7:0];
-  assign minor_start = part ? minor_first[15:8] : minor_first[7:0];
-  assign minor_end = part ? minor_last[15:8] : minor_last[7:0];
-  assign last = part ? major_last[15:8] : major_last[7:0];
-  assign desc = part ? major_desc[1] : major_desc[0];
-  assign minor_descending = part ? minor_desc[1] : minor_desc[0];
-  assign swapped = part ? swap[1] : swap[0];
-  assign odd_parity = part ? parity[1] : parity[0];
+  for (genvar p = 0; p < 2; p++) begin : g_part
+    assign near[p] = major_near[8*p +: 8];
+    assign far[p] = major_far[8*p +: 8];
+    assign mid[p] = major_mid[8*p +: 8];
+    assign minor_middle[p] = minor_mid[8*p +: 8];
+    assign first[p] = major_first[8*p +: 8];
+    assign minor_start[p] = minor_first[8*p +: 8];
+    assign minor_end[p] = minor_last[8*p +: 8];
+    assign last[p] = major_last[8*p +: 8];
+  end
 
   // Pick the base and offset of the longer side
   always_comb begin
     if (major_class == MAJOR_FIRST) begin
-      major_base = first;
+      major_base = first[part];
       major_add = 8'd0;
     end else if (major_class == MAJOR_NEAR) begin
-      major_base = near;
+      major_base = near[part];
       major_add = STEP;
     end else if (major_class == MAJOR_FAR) begin
-      major_base = far;
+      major_base = far[part];
       major_add = STEP;
     end else begin
-      major_base = mid;
-      major_add = HALF + {7'd0, ODD & odd_parity};
+      major_base = mid[part];
+      major_add = HALF + {7'd0, ODD & parity[part]};
     end
   end
 
   // Pick the base and offset of the shorter side
   always_comb begin
     if (minor_class == MINOR_FIRST) begin
-      minor_base = minor_start;
+      minor_base = minor_start[part];
       minor_add = 8'd0;
     end else if (minor_class == MINOR_LAST) begin
-      minor_base = minor_end;
+      minor_base = minor_end[part];
       minor_add = 8'd0;
     end else begin
-      minor_base = minor_middle;
-      minor_add = HALF + {7'd0, ODD | odd_parity};
+      minor_base = minor_middle[part];
+      minor_add = HALF + {7'd0, ODD | parity[part]};
     end
   end
 
   // Undo the complement of descending runs
-  assign major_position = (major_base + major_add) ^ {8{desc}};
-  assign minor_position = (minor_base + minor_add) ^ {8{minor_descending}};
+  assign major_position = (major_base + major_add) ^ {8{major_desc[part]}};
+  assign minor_position = (minor_base + minor_add) ^ {8{minor_desc[part]}};
 
   // Order the triangle as a_i, then a_i+1 or b_j+1, then b_j
-  assign index_first = swapped ? minor_position : major_position;
-  assign index_third = swapped ? major_position : minor_position;
-  assign index_second = step_end ? last :
+  assign index_first = swap[part] ? minor_position : major_position;
+  assign index_third = swap[part] ? major_position : minor_position;
+  assign index_second = step_end ? last[part] :
                         major_step ? next_major : next_minor;
 
 endmodule
