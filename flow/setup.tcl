@@ -37,7 +37,11 @@ foreach corner $corners {
 }
 
 # Cells that repair may not take
-set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
+# The fractional-drive cells (*xp*: NAND2xp5, AOI21xp5, HB1xp67 and the like) are
+# free to repair: sizing down on paths with slack and hold padding with the delay
+# cells took 470 um2 of cells off the layout, and their pins routed without a
+# router marker (run record route-9). Synthesis still maps without them.
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 
 # Load a stage's database and the layout constraints
 # Behind the clock tree the port budgets count from the registers' mean arrival.
@@ -45,6 +49,8 @@ proc load_stage {stage} {
   if {$stage ni {floorplan scan_swap power pins place scan_stitch}} { set ::clock_tree_built 1 }
   read_db $::build_dir/$stage.odb
   read_sdc $::env(SDC_FILE)
+  # Slack beyond the repair's margin goes to area and power
+  set_opt_config -spend_slack 1
   source $::platform/setRC.tcl
   # The platform leaves the supply-only layers without resistance
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
