@@ -62,9 +62,13 @@ $(eval $(call stage,route,$(BUILD_DIR)/grt.odb))
 $(eval $(call stage,eco,$(BUILD_DIR)/route.odb))
 $(eval $(call stage,final,$(BUILD_DIR)/eco.odb))
 
-# Stages behind the clock tree repair and time at both corners
-ROUTED_STAGES = cts grt route eco final
-$(foreach stage,$(ROUTED_STAGES),$(eval $(BUILD_DIR)/$(stage).odb: export CORNERS = slow fast))
+# Every layout stage loads both corners
+# Stages behind the clock tree repair and time at both corners. A target's variables
+# reach the targets it is made from, so a whole build gave the stages before the tree
+# both corners too, while 'make place' alone gave them the slow one: every stage now
+# has both, and a stage gives the same database whichever target asks for it.
+LAYOUT_STAGES = floorplan scan_swap power pins place scan_stitch cts grt route eco final
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD_DIR)/$(stage).odb: export CORNERS = slow fast))
 $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/eco.odb: $(ROUTED_REPAIR_TCL)
 $(BUILD_DIR)/final.odb: $(ROUTE_MEND_TCL)

@@ -6,11 +6,13 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC_FILE)
 
-# Size the core for 56% standard-cell utilization
-# Scan flops replace the plain flops after this step, and the clock tree, hold
-# buffers and repair add about a tenth, so the core is sized for the final cells.
+# Size the core for 56% standard-cell utilization, taps and end caps included
+# Scan flops replace the plain flops after this step. The clock tree, hold buffers,
+# repair and the taps add 7.7% to the scan netlist's cells, net of what repair takes
+# back by sizing down (14,574 um2 with taps on 13,527 in run record route-9), so the
+# core is sized for the final cells.
 set utilization 0.56
-set growth 1.10
+set growth 1.077
 set aspect 1.6
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
