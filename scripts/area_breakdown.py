@@ -16,12 +16,15 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 def read_sizes(paths):
     """Area of every LEF macro, in um2"""
     sizes = {}
-    name = None
     for path in paths:
+        # A SITE's size must not land on the macro before it, which may end the file before
+        name = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
+            elif len(words) >= 2 and (words[0] == "SITE" and name is None or words[:2] == ["END", name]):
+                name = None
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = float(words[1]) * float(words[3])
     return sizes
