@@ -39,7 +39,7 @@ foreach corner $corners {
 # Cells that repair may not take
 # The fractional-drive cells (*xp*: NAND2xp5, AOI21xp5, HB1xp67 and the like) are
 # free to repair: sizing down on paths with slack (spent on area in load_stage) and
-# hold padding with the delay cells took about 590 um2 of cells off the layout of
+# hold padding with the delay cells took about 480 um2 of cells off the layout of
 # route-7's netlist, and their pins routed without a router marker (run record
 # route-9). Synthesis still maps without them.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
