@@ -156,3 +156,13 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 0
      - 0
      - 12,394
+   * - ``route-9``
+     - GDS, slot arrays rebuilt, fractional-drive cells in repair, die derived again, whole sign-off
+       (SIGNOFF PASS, 28 passed, on the second sign-off of the build)
+     - 86,233
+     - +24.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 12,331

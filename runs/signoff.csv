@@ -5,16 +5,16 @@ tess_expander,bench_power_start_ns,2609.7
 tess_expander,bench_quad16_cycles,48
 tess_expander,bench_quad16_gen_cycles,37
 tess_expander,bench_small_patch_cycles,6.93
-tess_expander,cell_area_um2,14966.5
-tess_expander,core_area_um2,35411
-tess_expander,die_area_um2,37102.7
+tess_expander,cell_area_um2,14427.4
+tess_expander,core_area_um2,34771.2
+tess_expander,die_area_um2,36447.8
 tess_expander,excepted_endpoints,1004
 tess_expander,exceptions,18
-tess_expander,hold_slack_ns,0.011474
+tess_expander,hold_slack_ns,0.008763
 tess_expander,max_delays_ns,0.889
 tess_expander,period_ns,0.889
-tess_expander,power_mw,41.7653
-tess_expander,setup_slack_ns,0.040067
-tess_expander,synth_cells,87034
-tess_expander,timed_endpoints,139648
-tess_expander,wire_length_um,745479
+tess_expander,power_mw,40.2805
+tess_expander,setup_slack_ns,0.024936
+tess_expander,synth_cells,86233
+tess_expander,timed_endpoints,139640
+tess_expander,wire_length_um,707432
