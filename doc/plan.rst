@@ -315,14 +315,15 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its registers, latches, clock gates and macros at 231.1 to 277.3 ps and ``pclk``
-its registers at 100.8 to 108.4 ps (``make clock-report``, run ``route-8``). Balancing them would
+with ``clk`` reaching its registers, latches, clock gates and macros at 244.4 to 283.4 ps and ``pclk``
+its registers at 111.9 to 121.3 ps (``make clock-report``, run ``route-9``). Balancing them would
 put a chain of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with
-it, to save only the hold buffers on paths between the two clocks. Of the 6,778 hold buffers of the
-final layout, 131 pad such paths and 102 of those also pad a path within one clock, so the trees'
-difference costs 29 buffers (``make hold-buffers``, run ``route-8``). Most hold buffers, 3,972, pad scan
-shift paths between neighbouring flip-flops, 116 pad macro inputs and 2,559 other paths within one
-clock.
+it, to save only the hold buffers on paths between the two clocks. Of the 5,919 hold buffers of the
+final layout, 35 pad such paths and 27 of those also pad a path within one clock, so the trees'
+difference costs 8 buffers (``make hold-buffers``, run ``route-9``). Most hold buffers, 4,297, pad scan
+shift paths between neighbouring flip-flops, 193 pad macro inputs and 1,394 other paths within one
+clock. All but one of them are the delay cells HB1xp67 to HB4xp67, which the layout's repair may take
+since run ``route-9``.
 
 Register classes and clock gates
 --------------------------------
@@ -404,14 +405,15 @@ A bank keeps its multiplexer when:
 * it has under 32 bits and no other register on its enable
 * it loads every cycle
 
-The stated lead holds on the layout. In run ``route-8`` a bank gate's lead, the mean clock arrival at
-its flip-flops less the arrival at the gate, is 54.5 to 138.3 ps after the clock tree is built (median
-91.3 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
+The stated lead holds on the layout. In run ``route-9`` a bank gate's lead, the mean clock arrival at
+its flip-flops less the arrival at the gate, is 53.4 to 132.9 ps after the clock tree is built (median
+88.5 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
 meets its clock-gating check at SS. The worst of the bank gates, the batch port's second output slice,
-whose enable takes ``ds_ready``, has +57.6 ps after the clock-tree stage and +86.6 ps on the final
-layout; the lanes' gates have +30.7 and +34.9 ps (``make bank-slack``, and the same script on the
-clock-tree stage). In ``route-7`` these were +78.9 and +103.0 ps for the banks and +45.3 and +41.2 ps
-for the lanes, in ``route-5`` +66.9 and +95.1 ps and +30.1 and +43.2 ps.
+whose enable takes ``ds_ready``, has +57.5 ps after the clock-tree stage and +77.8 ps on the final
+layout; the lanes' gates have +34.3 and +31.0 ps (``make bank-slack``, and the same script on the
+clock-tree stage). In ``route-8`` these were +57.6 and +86.6 ps for the banks and +30.7 and +34.9 ps
+for the lanes, in ``route-7`` +78.9 and +103.0 ps and +45.3 and +41.2 ps, in ``route-5`` +66.9 and
++95.1 ps and +30.1 and +43.2 ps.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -989,9 +991,10 @@ flip-flops on one leaf net of the tree follow each other, which leaves fewer shi
 that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
 flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
 order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
-the reorder adds no latch. In run ``route-8`` it cut the steps between leaf nets from 9,051 to 4,504,
-and 3,972 hold buffers pad shift paths (3,197 in ``route-7``, where it left 3,663 steps, 3,292 in
-``route-5``, 7,494 on the first gated layout without the reorder, 3,640 in release 1.0).
+the reorder adds no latch. In run ``route-9`` it cut the steps between leaf nets from 8,929 to 3,558,
+and 4,297 hold buffers pad shift paths (3,972 in
+``route-8``, where it left 4,504 steps, 3,197 in ``route-7`` with 3,663, 3,292 in ``route-5``, 7,494 on
+the first gated layout without the reorder, 3,640 in release 1.0).
 
 ``scan_en`` is the test enable of every clock gate, so it opens every gate and a shift clocks every
 flip-flop. It also holds the macros idle. ``test_mode`` replaces each macro's read data with an
@@ -1012,20 +1015,22 @@ less the macros, held at 56%. The macros take 8,730 um\ :sup:`2` (two of 16.72 x
 16.72 x 42.0 and two of 33.25 x 46.8). The plan's estimate was about 8,000 um\ :sup:`2` of cells
 after the clock tree and repair, a core of about 23,000 um\ :sup:`2`. The netlist with register classes and bank gates
 synthesizes to 12,331 um\ :sup:`2` of cells (13,370 um\ :sup:`2` before, the runs' records give the
-cause), and with 1,196 um\ :sup:`2` more for the scan flip-flops and a tenth for the clock tree and
-repair it needs 14,879 / 0.56 + 8,730 = 35,300 um\ :sup:`2` of core.
+cause). With 1,196 um\ :sup:`2` more for the scan flip-flops, the clock tree, hold buffers, repair and
+taps add 7.7% net of what repair takes back by sizing down to the fractional-drive cells (run record
+``route-9``), so it needs 14,568 / 0.56 + 8,730 = 34,745 um\ :sup:`2` of core. Until ``route-8`` the
+script planned a tenth more and left the taps out.
 
 The floorplan script derives the outline from these figures. The die's height is a whole number of
 0.27 um rows plus a margin of 2.16 um above and below, its width is 1.6 times its height, and the core
 holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
-comes nearest the needed area is 548 for the netlist of run ``route-8`` (547 until ``route-7``). The
-die is 243.648 x 152.280 um (37,103 um\ :sup:`2`), within the specification's die area of 39,102
-um\ :sup:`2`, around a core of 239.328 x 147.960 um (4,432 sites by 548 rows, 35,411 um\ :sup:`2`).
-The final layout of run ``route-8`` holds 14,967 um\ :sup:`2` of cells without taps (14,879 in
-``route-5``, 14,909 in ``route-7``), near the estimate of 14,949, and 56.66% with them, because the
-estimate leaves the taps and end caps out. The gap between the two index buffers on the east edge is 50.16 um (54.72 um in the
-larger die of release 1.0), and global placement holds the cells in it to half density (run record
-``floorplan-3``).
+comes nearest the needed area is 543 for the netlist of run ``route-9`` (548 in ``route-8``, 547 until
+``route-7``, each with the factor of 1.10). The die is 241.488 x 150.930 um (36,448 um\ :sup:`2`),
+within the specification's die area of 39,102 um\ :sup:`2`, around a core of 237.168 x 146.610 um
+(4,392 sites by 543 rows, 34,771 um\ :sup:`2`). The final layout of run ``route-9`` holds 14,427 um\
+:sup:`2` of cells without taps and 14,574 um\ :sup:`2` with them, against the estimate of 14,568, and
+stands at 55.96% (``route-8``: 14,967 um\ :sup:`2` and 56.66%). The gap between the two index buffers
+on the east edge is 50.16 um (54.72 um in the larger die of release 1.0), and global placement holds
+the cells in it to half density (run record ``floorplan-3``).
 
 The patch port is on the west edge, the batch port on the east edge, and APB, TAP, scan, clocks and
 resets on the south edge. The two patch-store macros sit in the north-west behind the input registers,
@@ -1047,8 +1052,8 @@ so their lanes are 12 um deep and reach 12 um round the corners into the middle 
 ``route-7``, where the north buffer's lower corner still left global routing one track short). The index buffers'
 pin edges and inner edges also lie on the global router's 0.57 um grid, because a gcell that a macro
 edge cuts loses the tracks of its blocked part. A macro's origin also snaps to the 0.048 um M4 grid,
-so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 2.2 um below its upper
-edge. Global routing holds back a quarter of each layer's tracks for detailed routing, but only a
+so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 1.65 um below its upper
+edge (run ``route-9``). Global routing holds back a quarter of each layer's tracks for detailed routing, but only a
 twentieth of M4, since a bank's pins take every M4 track in front of it, and a tenth of M6, on which
 the wires into the index buffers' first pins come in (run record ``route-8``: with one more row the
 buffers stand 0.57 um further east, and a quarter of M6 left the north buffer's corner one track

@@ -24,12 +24,12 @@ Every clock gate takes ``clk`` directly and has ``scan_en`` as its test enable, 
 every flip-flop. In capture ``scan_en`` is low and each gate passes the clock only when its functional
 enable is high, so the patterns also test the gates' enables.
 
-The final layout of run ``route-8`` has 16,408 scan flip-flops and six lockup latches. Lengths count
+The final layout of run ``route-9`` has 16,408 scan flip-flops and four lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
 clock is low. Stitching puts a latch wherever a chain changes clock or steps more than 60 um, and the
 reorder by clock leaf after the tree keeps each chain's latches and ends (the plan, section Scan).
 
-.. list-table:: Chains of run ``route-8`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
+.. list-table:: Chains of run ``route-9`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -38,21 +38,18 @@ reorder by clock leaf after the tree keeps each chain's latches and ends (the pl
      - Lockup latches, after flip-flop
    * - 0
      - 683
-     - 45 and 67 (the APB registers' synchronizer into their read data, and the step into the ``clk``
-       registers)
-   * - 10
+     - 67 (the step from the APB registers into the ``clk`` registers of the patch store)
+   * - 16
      - 684
-     - 632 (between the vertex merge and the batch port)
+     - 676 (between the patch store's spare data and the row planner)
    * - 17
      - 684
-     - 182 and 197 (between the row planner and the patch store's output)
-   * - 18
-     - 683
-     - 30 (between the batch port and the index buffer)
-   * - 3, 6, 9, 12, 15, 21
+     - 281 and 302 (between the row planner and the patch store's output, and between the patch
+       input and the row planner)
+   * - 3, 6, 9, 12, 15, 18, 21
      - 683
      - None
-   * - 1, 2, 4, 5, 7, 8, 11, 13, 14, 16, 19, 20, 22, 23
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 19, 20, 22, 23
      - 684
      - None
 
@@ -139,7 +136,7 @@ Update-DR of ``BIST_START``, to the done flag of the memory-test controller. The
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-8``, ``make bist-tap``)
+.. list-table:: Memory test from the request to done (run ``route-9``, ``make bist-tap``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -221,6 +218,10 @@ RTL and named no cause. Their next state is computed through ``connectivity_slot
 module with unpacked array ports; with those ports packed (commit 1594a3a, behaviour unchanged, proved
 module against module for each ``SLOT``), the check passes on ``route-8``, with 4 of its 51,166 compare
 points (bit 7 of four dividers' partial remainders) resting on its random runs rather than a proof.
+Commit 1e70d21 keeps the packed ports and rebuilds the two-entry arrays inside the slot (again proved
+equal for each ``SLOT``), which synthesizes to ``route-7``'s netlist; the check passes on ``route-9``,
+with 3 of 51,165 compare points (bit 8 of a divider's partial remainder, ``pd_sa[7]`` and ``pd_sb[77]``
+of the factor unit) resting on its random runs.
 ``make index-slice-check``, which stood in for the item meanwhile, stays: it evaluates the D input of
 each slice flip-flop of a netlist through the cells' Liberty functions, for 4,000 drawn values of
 every register in the slices' cones, against ``packed_data`` as the RTL defines it, and fails when its
@@ -231,7 +232,8 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The RTL with register classes and bank gates brings a new mutant draw. In run ``route-5`` the check
-caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the control draw. ``make proofs``
+caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the control draw; in ``route-9`` 28
+of 30 (survivor 0 set aside, see below) and 17 of 20, with the same survivors otherwise. ``make proofs``
 builds a formal miter of each survivor's module against the mutant and against an unchanged copy
 (``tests/proofs``, whose README gives each mutation and its argument). Every mutant differs from the
 RTL at its own module's outputs within a few cycles, and every copy matches to its bounded depth, so no
@@ -247,7 +249,9 @@ survivor is equivalent at its module.
    * - 0
      - row planner ``ring_load`` without ``fetch_valid``
      - Argued not to reach the pins: the extra loads change ring and plan registers only while nothing
-       is valid, and every accept reloads them. No proof at the top level.
+       is valid, and every accept reloads them. No proof at the top level. In run ``route-9`` sign-off
+       set it aside by its own rule (all it changes is a RAM's pins while idle or reads that no output
+       uses), which is not a proof; in earlier runs that analysis left it a survivor.
    * - 8
      - vertex packer ``mid`` stuck at 0
      - Argued not to reach the pins: the extra ``start`` finds its slot busy and rewrites the slot's

@@ -13,43 +13,45 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `route-8`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=0-7 THREADS=8
-DFT_CPUS=8-11` on a clean checkout of commit ffacaf0 with an empty build folder (run record
-`runs/route-8.rst`): it rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
-`make dft`, and gave SIGNOFF PASS with 28 checks passed. The bench figures are from the sign-off's
+Figures come from run `route-9`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=0-7 THREADS=8
+DFT_CPUS=8-11` on a clean checkout of commit dd1d512 with an empty build folder (run record
+`runs/route-9.rst`): it rebuilt the block from synthesis to GDS, wrote the hand-off views and passed
+`make dft`; its sign-off, ended by the machine's memory limit when a CI run was started beside it, was
+run again alone on the same build and gave SIGNOFF PASS with 28 checks passed. Later commits change
+only comments, documents and the area-breakdown script. The bench figures are from the sign-off's
 bench check. Paths through the SRAMs are estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +40.1 ps worst slack, all four modes | sign-off `slack` |
-| Hold at FF | 8 ps uncertainty | +11.5 ps worst slack, all four modes | sign-off `slack` |
+| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +24.9 ps worst slack, all four modes | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +8.8 ps worst slack, all four modes | sign-off `slack` |
 | APB and TCK | 200 MHz and 25 MHz, asynchronous | met, crossings bounded by one core period | sign-off `slack`, `crossings` |
 | Port budgets | patch 355 ps, batch 445 ps, APB 45%, TAP and scan 40% | met | sign-off `slack` |
-| Clock-gate enables | met at SS | worst bank gate +86.6 ps, lanes' gates +34.9 ps | sign-off `slack`, `make bank-slack` |
+| Clock-gate enables | met at SS | worst bank gate +77.8 ps, lanes' gates +31.0 ps | sign-off `slack`, `make bank-slack` |
 | Slew, capacitance, fanout | Liberty limits, 60 ps at every output | met | sign-off `electrical` |
 | First batch after acceptance | at most 24 cycles | 18 cycles | bench `workload` |
 | Quad, integer, factor 16, generation | 37 cycles | 37 cycles | bench `workload` |
 | Quad, integer, factor 16, output | about 48 cycles | 48 cycles | bench `workload` |
-| Size | about 50,000 instances | 87,034 cells synthesized, 101,068 placed without taps and fill | synthesis, `make check-implementation` |
-| Standard-cell area (release 1.1) | at most 14,500 um² | 14,967 um², 5.1% less than 15,774 um² in `route-4`; missed (best 14,879 in `route-5`) | sign-off `cell_area_um2`, `make area-breakdown` |
-| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 41.77 mW (55.18 mW in `route-4`) | sign-off `power` |
-| Idle power, clock running and no patch (release 1.1) | measured | 19.09 mW | `make idle-power` |
-| Vt mix | SLVT at most 32% of cells | 12.2% | `make check-implementation` |
-| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 243.648 x 152.280 um (1.6000:1, 37,103 um²), 56.66% with taps | `make check-implementation`, sign-off `goals` |
+| Size | about 50,000 instances | 86,233 cells synthesized, 100,096 placed without taps and fill | synthesis, `make check-implementation` |
+| Standard-cell area (release 1.1) | at most 14,500 um² | 14,427 um², 8.5% less than 15,774 um² in `route-4`; met | sign-off `cell_area_um2`, `make area-breakdown` |
+| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 40.28 mW (55.18 mW in `route-4`) | sign-off `power` |
+| Idle power, clock running and no patch (release 1.1) | measured | 18.58 mW | `make idle-power` |
+| Vt mix | SLVT at most 32% of cells | 13.3% | `make check-implementation` |
+| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 241.488 x 150.930 um (1.6000:1, 36,448 um²), 55.96% with taps | `make check-implementation`, sign-off `goals` |
 | Pin sides and macros | patch west, batch east, APB, TAP and scan south | as planned, macros R0 or MY | `make check-implementation` |
 | Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/route-8.rst |
-| Scan | 24 chains within one flop | 683 to 684 flip-flops, 6 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
+| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/route-9.rst |
+| Scan | 24 chains within one flop | 683 to 684 flip-flops, 4 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
 | BIST through the TAP on the final netlist | March, all eight macros | passes in 5,139 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Final netlist against the RTL | equal | 16,486 of 16,490 registers' next states proved, 4 rest on 64 random runs of 20,000 cycles; index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
+| Final netlist against the RTL | equal | 16,486 of 16,489 registers' next states proved, 3 rest on 64 random runs of 20,000 cycles; index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
 | RTL from drawn and all-ones start states | bench passes | 48 of 48 runs pass, a register left without its reset fails | `make bench-starts`, `make bench-starts-bad` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.89%, VSS 1.19% at 41.8 mW (TT, sustained maximum-factor section); 1.48% at 1.25 times that power | sign-off `ir` |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.87%, VSS 0.88% at 40.3 mW (TT, sustained maximum-factor section); 1.10% at 1.25 times that power | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
 | Hand-off views | read back by the integrating level | pass at SS and FF | `make handoff-check`, `make check-abstract` |
-| Hold buffers (release 1.1) | counted by cause | 6,778: 116 at macro inputs, 131 between `clk` and `pclk`, 3,972 on shift paths, 2,559 other | `make hold-buffers` |
-| Clock trees | no target set | `clk` 231.1 to 277.3 ps, skew 46.2 ps; `pclk` 100.8 to 108.4 ps | `make clock-report` |
+| Hold buffers (release 1.1) | counted by cause | 5,919 (372.9 um², delay cells HB1xp67 to HB4xp67): 193 at macro inputs, 35 between `clk` and `pclk`, 4,297 on shift paths, 1,394 other | `make hold-buffers` |
+| Clock trees | no target set | `clk` 244.4 to 283.4 ps, skew 38.9 ps; `pclk` 111.9 to 121.3 ps | `make clock-report` |
 
 ## Status
 
@@ -63,7 +65,7 @@ whose readers a reset register qualifies have none, and banks that load under on
 clock from gates of 32 to 64 flip-flops, 252 clock gates in all against 20 before (the plan, section
 Register classes and clock gates). The scan chains are reordered within themselves by clock leaf once
 the tree is built, and the die is derived again from the smaller netlist. The run records
-`breakdown-1`, `floorplan-3`, `gating-1`, `route-5` to `route-8` give the breakdown of `route-4`, the
+`breakdown-1`, `floorplan-3`, `gating-1`, `route-5` to `route-9` give the breakdown of `route-4`, the
 outline trials, the layouts tried and the final figures.
 
 Run `route-5` of commit bcf6a57 passed 27 checks; its `rtl` check could not read four unpacked arrays
@@ -75,17 +77,27 @@ without a change of behaviour (proved module against module), and `route-8` took
 sign-off: SIGNOFF PASS, 28 checks passed, `make dft` passed. The one-row-taller die that the new
 netlist gives moved the index buffers one gcell east and left two global-route edges over at the north
 buffer's corner, which holding back a tenth of M6 instead of a quarter clears (six trials in the run
-record). `runs/signoff.csv` holds `route-8`'s figures.
+record), at 14,967 um² of cells.
+
+`route-9` reached the area target. Commit 1e70d21 keeps the packed ports but rebuilds the two-entry
+arrays inside the slot (proved equal per `SLOT`), which synthesizes to `route-7`'s netlist and takes
+back 63 um². Commit ccdedd1 lets the layout's repair take the fractional-drive cells (NAND2xp5,
+AOI21xp5, the HB1xp67 to HB4xp67 delay cells and the like), which the flow had barred, and spend slack
+beyond its margins on area: logic fell by 335 um² and the hold buffers by 187 um² against `route-8`,
+with no router marker. The final cells then fell short of the floorplan's planned growth, and commit
+dd1d512 derives the die from a factor measured on that layout, taps included: 543 rows, 55.96%. The
+run record gives the nine trials. `runs/signoff.csv` holds `route-9`'s figures.
 
 Release 1.1 is not declared, and no release run was made. The release bars admit nothing open, and
 `tb/pending` lists mutant survivors 16, 107 and 109, each of which needs a bench run that the locked
 bench lacks (see Open). A release run would also take a second whole run from the commit that holds
-`route-8`'s figures.
+`route-9`'s figures.
 
-Closed: release 1.0 and its release run, SIGNOFF PASS at release 1.1's RTL (`route-8`), global routing
-without overflow at the smaller die (`route-8`), the power target of release 1.1 (`route-8`) and the idle
-power, the RTL with register classes and bank gates, the bench from drawn and all-ones start states,
-coverage and the mutant thresholds, the layout to GDS in every mode at both corners, production test
+Closed: release 1.0 and its release run, SIGNOFF PASS at release 1.1's RTL (`route-9`), the area and
+power targets of release 1.1 and the idle power (`route-9`), global routing without overflow at the
+smaller die and the die derived at 56% with the taps counted (`route-9`), the RTL with register
+classes and bank gates, the bench from drawn and all-ones start states, coverage and the mutant
+thresholds, the layout to GDS in every mode at both corners, production test
 on the final netlist (scan shift through all 24 chains, memory test through the TAP, four-state
 reset, capture of a macro's write data), the hand-off views and their read-back, and the
 implementation figures in the table above.
@@ -94,30 +106,23 @@ Open:
 
 - Release 1.1. Not declared: `tb/pending` holds mutant survivors 16, 107 and 109, which the release
   bars do not admit, and no release run was made.
-- Area. The final layout has 14,967 um² of cells against the release's 14,500 um² (best 14,879 in
-  `route-5`, 14,909 in `route-7`). Synthesis fell by 1,039 um² from `route-4`, but the gated subtrees'
-  clock buffers and the hold buffers between gated and ungated registers took part of it back, and
-  three chain orders and two tree settings were tried (`gating-1`). In `route-8` the hold buffers
-  take 560 um² (442 in `route-7`): the reorder by clock leaf left 4,504 steps between leaves against
-  3,663, and 3,972 hold buffers pad shift paths. The packed slot ports added 63 um² at synthesis; a
-  form that keeps the array index inside the slot synthesizes to `route-7`'s netlist and passes the
-  `rtl` check on `route-7`'s layout (run record `route-8`, probe), but has had no whole run.
-  The scan flip-flop and its QN inverter (6,434 um²) stay on every bit, and most gated banks keep the
-  multiplexer of their sources.
-- Sign-off's `rtl` check proves 16,486 of the 16,490 registers' next states; bit 7 of the partial
-  remainder of four of the factor unit's dividers rests on its 64 random runs of 20,000 cycles.
-- Utilization. The floorplan script sizes the core for 56% without the taps and end caps, so the
-  final layout stands at 56.66% with them, within the implementation check's window of 1%.
-- Mutants. The check passes with 27 of 30 mutants caught in the whole draw and 17 of 20 in the
+- Sign-off's `rtl` check proves 16,486 of the 16,489 registers' next states; three (bit 8 of one
+  divider's partial remainder, `pd_sa[7]` and `pd_sb[77]` of the factor unit) rest on its 64 random
+  runs of 20,000 cycles.
+- Setup slack at SS is +24.9 ps against +40.1 ps in `route-8`, since the layout now spends slack on
+  area; the worst path runs into an index buffer's address, whose timing view is typical only.
+- Mutants. The check passes with 28 of 30 mutants caught in the whole draw and 17 of 20 in the
   control draw. Every survivor differs from the RTL at its own module's outputs (`make proofs`,
   tests/proofs). Survivors 16, 107 and 109 would be caught by bench runs that the locked bench
-  lacks, and `tb/pending` lists them. Survivors 0, 8 and 98 are argued not to reach the block's
-  pins, with no proof at the top level.
+  lacks, and `tb/pending` lists them. Survivors 8 and 98 are argued not to reach the block's pins,
+  with no proof at the top level. Mutant 0, a survivor until `route-8`, was set aside in `route-9` by
+  sign-off's own rule (it changes only a RAM's idle pins or reads that no output uses), which is no
+  proof either.
 - Start states. The bench compares port values only in valid beats, so it cannot catch a register
   wrongly put in the data class when only its port values outside those beats change. A probe that
   removed the reset of the index buffer's `e_slot` was not caught. The data class of each register
   rests on reading the RTL.
-- Size. The netlist is 87,034 cells against the estimate of 50,000 (within sign-off's ceiling of
+- Size. The netlist is 86,233 cells against the estimate of 50,000 (within sign-off's ceiling of
   150,000). The run records `trial-1` and `breakdown-1` give the breakdown.
 - Factor-1 patches are accepted once every 6.93 cycles (bench figure `small_patch_cycles`), because
   the factor unit takes six cycles a patch. No target of the specification is set on this rate.
@@ -154,13 +159,14 @@ design and bench checks (with coverage and mutants), the bench from drawn and al
 (`make bench-starts` and its bad input), synthesis through global placement with its own
 checks, the equivalence of the placed netlist with the RTL, the index-slice check on the placed
 netlist (`make ci-index-slice`), the floorplan check and sign-off's early
-check. It takes about 20 minutes on four free cores (33 minutes on three cores beside a whole
-sign-off).
+check. It takes about 20 minutes on four free cores. Beside a whole sign-off the two can need more
+memory than a machine of 47 GB has.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
 the hand-off views (`make handoff`: LEF, Liberty and SPEF by corner, netlist, SDC by mode), runs the
 production-test and implementation checks on the final netlist (`make dft`) and then the whole sign-off
-(one and a half to two and a half hours, up to 38 GB; `route-8` took about 90 minutes). Set `CPUS` and `THREADS` to pin the layout's cores. A layout
+(one and a half to two and a half hours, up to 38 GB; `route-9` took about 75 minutes). Run nothing
+large beside it: a CI run started beside `route-9`'s first sign-off had it ended by the memory limit. Set `CPUS` and `THREADS` to pin the layout's cores. A layout
 repeats exactly, and every run above used `THREADS=8`.
 
 On a finished layout, `make handoff-check` reads the hand-off views back as the integrating level does,
