@@ -280,5 +280,10 @@ were rejected; ``make check-abstract`` passed. Gate enables (``make bank-slack``
 the clock-tree stage): bank gates' leads 53.4 to 132.9 ps, median 88.5 ps, after the tree; worst bank
 gate (the batch port's second output slice) +57.5 ps after the tree and +77.8 ps final; lanes' gates
 +34.3 and +31.0 ps. View latencies at a 20 ps pin transition: ``clk`` 230.4 to 267.6 ps at SS and
-137.9 to 168.2 ps at FF (``make view-figures``).
+137.9 to 168.2 ps at FF (``make view-figures``), about 40 ps more than ``route-8``'s 189.6 to 228.4 ps,
+while the mean ``clk`` arrival that sign-off reports with the board-side driver rose by 15 ps (234.5 to
+249.6 ps). The tree's root buffer stands at the ``clk`` pin in ``route-9`` and about 60 um inside in
+``route-8``, where the board-side driver charged the 60 um of port wire; that time lay in the driver's
+delay, which the views leave out, and now lies in the root buffer's. The cause was read from the two
+final DEFs and not timed further.
 
