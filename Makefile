@@ -302,8 +302,16 @@ ci-index-slice: $(BUILD_DIR)/place.v
 	$(SLICE_CHECK) --draws 1000 $(BUILD_DIR)/place.v
 	$(EXPECT_FAIL) 'INDEX SLICE CHECK FAIL' -- $(SLICE_CHECK) --draws 50 --bad $(BUILD_DIR)/place.v
 
+# Each excerpt holds one fault, in the singular, that the log check must stop
+.PHONY: log-check-bad
+
+log-check-bad:
+	@for log in tools/bad_logs/*.log; do \
+	  $(EXPECT_FAIL) 'check_log: 1 faulty lines' -- $(CHECK_LOG) $$log || exit 1; \
+	done
+
 # Everything that CI runs, in the order that fails soonest
-ci: model wrapper-test wrapper-test-bad ci-signoff bench-starts bench-starts-bad ci-flow equiv ci-index-slice signoff-early
+ci: log-check-bad model wrapper-test wrapper-test-bad ci-signoff bench-starts bench-starts-bad ci-flow equiv ci-index-slice signoff-early
 	@echo "ci: passed"
 
 # Production test and the implementation figures that sign-off does not measure
