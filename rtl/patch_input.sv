@@ -11,6 +11,7 @@ module patch_input (
   input  logic         rec_ready,
   output logic [255:0] rec_data,
   output logic         rec_accepted,
+  input  logic         rec_retired,
   output logic         input_idle
 );
 
@@ -25,6 +26,9 @@ module patch_input (
   logic         spare_load;
   logic         main_valid_next;
   logic         spare_valid_next;
+  logic [8:0]   held;
+  logic [8:0]   held_next;
+  logic         retired;
 
   assign take_in = hs_valid & hs_ready;
   assign take_out = main_valid & rec_ready;
@@ -37,6 +41,11 @@ module patch_input (
   assign main_valid_next = main_open ? (spare_valid | take_in) : 1'b1;
   assign spare_valid_next = main_open ? (spare_valid & take_in) : (spare_valid | take_in);
 
+  // Count records from acceptance to retirement and close the port at the store's depth, so
+  // that no tag is given again while its patch is in flight. Retirements count a cycle late,
+  // which keeps the store's head logic off the port path.
+  assign held_next = held + {8'd0, take_in} - {8'd0, retired};
+
   // Update the entry flags and the port
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -44,11 +53,16 @@ module patch_input (
       spare_valid <= 1'b0;
       hs_ready <= 1'b0;
       rec_accepted <= 1'b0;
+      held <= 9'd0;
+      retired <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       spare_valid <= spare_valid_next;
-      hs_ready <= accept_en & ~(main_valid_next & spare_valid_next);
+      hs_ready <= accept_en & ~(main_valid_next & spare_valid_next)
+                  & (held_next != 9'(tess_pkg::STORE_DEPTH));
       rec_accepted <= take_in;
+      held <= held_next;
+      retired <= rec_retired;
     end
   end
 

@@ -22,7 +22,8 @@ module patch_store (
   input  logic         patch_done_valid,
   input  logic [7:0]   patch_done_tag,
   output logic         store_empty,
-  output logic         store_full
+  output logic         store_full,
+  output logic         entry_retired
 );
 
   localparam int DEPTH = tess_pkg::STORE_DEPTH;
@@ -104,6 +105,8 @@ module patch_store (
 
   // Retire the head entry once its batches and beats have left
   assign retire = ~store_empty & entry_done[head[7:0]] & (entry_count[head[7:0]] == 8'd0);
+
+  assign entry_retired = retire;
 
   assign tail_next = tail + {8'd0, accept};
   assign head_next = head + {8'd0, retire};

@@ -68,6 +68,7 @@ module tess_expander (
   /* verilator lint_off UNUSEDSIGNAL */
   logic         store_full;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic         entry_retired;
 
   // Batch retirement
   logic         batch_inc_valid;
@@ -203,6 +204,7 @@ module tess_expander (
     .rec_ready    (rec_ready),
     .rec_data     (rec_data),
     .rec_accepted (rec_accepted),
+    .rec_retired  (entry_retired),
     .input_idle   (input_idle)
   );
 
@@ -229,7 +231,8 @@ module tess_expander (
     .patch_done_valid (patch_done_valid),
     .patch_done_tag   (patch_done_tag),
     .store_empty      (store_empty),
-    .store_full       (store_full)
+    .store_full       (store_full),
+    .entry_retired    (entry_retired)
   );
 
   factor_unit u_factor_unit (
