@@ -45,7 +45,7 @@ module ring_sequencer #(
 
   // Vertex merge
   output logic [1:0]               resend_push,
-  output logic [1:0][42:0]         resend_data,
+  output logic [1:0][43:0]         resend_data,
   input  logic                     resend_space,
   output logic                     patch_open,
   output logic [40:0]              patch_info,

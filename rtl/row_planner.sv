@@ -46,7 +46,7 @@ module row_planner #(
 
   // Resent corners and patch bounds to the vertex merge
   output logic [1:0]   resend_push,
-  output logic [1:0][42:0] resend_data,
+  output logic [1:0][43:0] resend_data,
   input  logic         resend_space,
   output logic         patch_open,
   output logic [40:0]  patch_info,
@@ -1226,7 +1226,7 @@ module row_planner #(
   logic        cmd_seen;
   logic [7:0]  patch_tag;
   logic        patch_lines;
-  logic        patch_parity;
+  logic [1:0]  patch_number;
   logic [1:0]  patch_seq;
   logic        patch_live;
 
@@ -1234,7 +1234,7 @@ module row_planner #(
   logic [2:0]  res_count;
   logic [1:0]  res_done;
   logic [9:0]  res_base;
-  logic        res_parity;
+  logic [1:0]  res_number;
   logic [3:0][31:0] res_uv;
   logic [1:0]  wr_valid;
   logic [1:0]  wr_bank;
@@ -1582,7 +1582,8 @@ module row_planner #(
       row_points = op0_plan.points;
       row_short_a = op0_plan.short_a;
       row_short_b = op0_plan.short_b;
-      row_table = {(plan_go & plan.first_op) ? patch_seq + 2'd2 : patch_seq + 2'd1, op0_plan.factor};
+      row_table = {(plan_go & plan.first_op & (plan.kind != OP_CULL)) ? patch_seq + 2'd2 : patch_seq + 2'd1,
+                   op0_plan.factor};
       row_first = 1'b1;
       row_last = ~op0_plan.more_after;
       row_t0 = op0_plan.t0;
@@ -1657,11 +1658,15 @@ module row_planner #(
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_seen <= 1'b0;
-      patch_parity <= 1'b0;
+      patch_number <= 2'd0;
       patch_seq <= 2'd0;
     end else if (plan_go) begin
       if (plan.first_op) begin
-        patch_parity <= ~patch_parity;
+        patch_number <= patch_number + 2'd1;
+      end
+      // Number only patches with rows, so that the rows in the dealer's window, from at most
+      // three patches, never share a step table across patches
+      if (plan.first_op & (plan.kind != OP_CULL)) begin
         patch_seq <= patch_seq + 2'd1;
       end
       if (cmd_kind != CMD_LIST) begin
@@ -1781,7 +1786,7 @@ module row_planner #(
 
   always_ff @(posedge go_clk[3]) begin
     res_base <= pos_now[9:0];
-    res_parity <= plan.first_op ? ~patch_parity : patch_parity;
+    res_number <= plan.first_op ? patch_number + 2'd1 : patch_number;
   end
 
   // Resent coordinates by queue slot
@@ -1844,7 +1849,7 @@ module row_planner #(
       logic [2:0] idx;
       idx = {1'b0, res_done} + 3'(k);
       resend_push[k] = resend_space & (left > 3'(k));
-      resend_data[k] = {res_parity, res_base + {7'd0, idx}, res_uv[idx[1:0]]};
+      resend_data[k] = {res_number, res_base + {7'd0, idx}, res_uv[idx[1:0]]};
     end
   end
 

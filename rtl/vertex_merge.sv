@@ -18,7 +18,7 @@ module vertex_merge #(
 
   // Resent corners in position order
   input  logic [1:0]             resend_push,
-  input  logic [1:0][42:0]       resend_data,
+  input  logic [1:0][43:0]       resend_data,
   output logic                   resend_space,
 
   // Patches in walk order
@@ -51,7 +51,7 @@ module vertex_merge #(
     logic        closed;
   } patch_t;
 
-  logic [RESENDS-1:0][42:0] res_entry;
+  logic [RESENDS-1:0][43:0] res_entry;
   logic [RB:0]     res_count;
 
   patch_t [PATCHES-1:0] patch;
@@ -60,12 +60,12 @@ module vertex_merge #(
   logic [15:0]     position;
   logic            opening;
   logic [LB-1:0]   lane_ptr;
-  logic            parity;
+  logic [1:0]      number;
 
   patch_t          cur;
   logic            cur_valid;
   logic [2:0]      res_live;
-  logic [2:0][42:0] res_head;
+  logic [2:0][43:0] res_head;
   logic [LANES-1:0][31:0] rotated;
   logic [LANES-1:0] rotated_ready;
   logic [7:0]      slot_live;
@@ -87,7 +87,7 @@ module vertex_merge #(
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       res_head[k] = res_entry[k];
-      res_live[k] = (int'(res_count) > k) & (res_head[k][42] == parity);
+      res_live[k] = (int'(res_count) > k) & (res_head[k][43:42] == number);
     end
     for (int i = 0; i < LANES; i++) begin
       rotated[i] = lane_head[0];
@@ -194,11 +194,12 @@ module vertex_merge #(
     end
   end
 
-  // Output valid and patch parity
+  // Output valid and the current patch's number, which its resends carry. The queue holds
+  // at most four patches, so two bits tell them apart.
   always_ff @(posedge clk) begin
     if (rst) begin
       vx_valid <= 1'b0;
-      parity <= 1'b1;
+      number <= 2'd1;
     end else begin
       if (vx_ready) begin
         vx_valid <= 1'b0;
@@ -206,7 +207,7 @@ module vertex_merge #(
       if (load) begin
         vx_valid <= 1'b1;
         if (out_last) begin
-          parity <= ~parity;
+          number <= number + 2'd1;
         end
       end
     end

@@ -82,7 +82,7 @@ module walk_core (
   logic [LANES-1:0]         lane_busy;
 
   logic [1:0]               resend_push;
-  logic [1:0][42:0]         resend_data;
+  logic [1:0][43:0]         resend_data;
   logic                     resend_space;
   logic                     patch_open;
   logic [40:0]              patch_info;
