@@ -77,19 +77,27 @@ module jtag_tap (
     end
   end
 
-  // Capture, shift and update the instruction
+  // Capture and shift the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= '0;
-      ir <= IR_IDCODE;
     end else begin
       case (state)
-        RESET: ir <= IR_IDCODE;
         CAPTURE_IR: ir_shift <= 4'b0001;
         SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR: ir <= ir_shift;
         default: ;
       endcase
+    end
+  end
+
+  // Update the instruction on the falling edge, as IEEE 1149.1 does
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir <= IR_IDCODE;
+    end else if (state == RESET) begin
+      ir <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -153,8 +161,9 @@ module jtag_tap (
     .q       (status_sync)
   );
 
-  // Raise the request on Update-DR, drop it once acknowledged
-  always_ff @(posedge tck or negedge link_rst_n) begin
+  // Raise the request on the falling edge in Update-DR, so that it stands when tck stops
+  // there, and drop it once acknowledged
+  always_ff @(negedge tck or negedge link_rst_n) begin
     if (!link_rst_n) begin
       bist_req <= 1'b0;
     end else if (ack_sync) begin
