@@ -13,7 +13,9 @@ Clocks and resets
 test clock at 25 MHz. All three are asynchronous to each other, and no clock is generated or forwarded
 inside the block. Each reset is asynchronous at its pin and synchronized inside, so you can drive it
 from any clock or from a pad. Hold each reset low for at least its minimum length (``rst_n`` 40 ns,
-``presetn`` 20 ns, ``trst_n`` 40 ns). ``rst_n`` and ``presetn`` may be asserted alone.
+``presetn`` 20 ns, ``trst_n`` 40 ns), with ``clk`` and ``pclk`` running for the whole length of
+``rst_n`` and of ``presetn``, since each is sampled on both. ``trst_n`` acts without ``tck``. ``rst_n``
+and ``presetn`` may be asserted alone.
 
 Timing budgets at the boundary
 ------------------------------

@@ -153,8 +153,9 @@ Patch port
 ----------
 
 A record is transferred on each rising edge of ``clk`` at which ``hs_valid`` and ``hs_ready`` are both
-high. ``hs_ready`` comes from a flip-flop. It is low while the patch store is full, while
-``CTRL.enable`` is 0, from a memory-test request until the test ends, and during a core reset.
+high. ``hs_ready`` comes from a flip-flop. It is low while 256 accepted patches have not yet retired
+(the patch store is full), while ``CTRL.enable`` is 0, during a memory test (section Test access port),
+and during a core reset.
 Records are never dropped once accepted, except by a core reset.
 
 .. list-table:: Patch record
@@ -201,8 +202,8 @@ high. While ``ds_valid`` is high and ``ds_ready`` is low, every ``ds_`` output h
 ``ds_valid`` comes from a flip-flop.
 
 Each beat carries two fields, which belong to two independent streams. The vertex field carries the
-vertex stream, and the index field carries the index stream. Either field may be empty in a beat
-(count 0), and the two fields of a beat may belong to different patches. A field never holds data of
+vertex stream, and the index field carries the index stream. Either field, or both, may be empty in a
+beat (count 0), and the two fields of a beat may belong to different patches. A field never holds data of
 two patches.
 
 .. list-table:: Vertex field
@@ -244,13 +245,15 @@ positions of a patch's vertex stream (four beats), and the last batch of a patch
      - 1 when the indices are line pairs
 
 An index names a vertex of the same patch by its stream position modulo 256. Triangles are
-consecutive triples of the index stream, counter-clockwise in the (u, v) plane, and isoline segments
-are consecutive pairs, so that a primitive may span two beats. The index stream of a patch is packed
+consecutive triples of the index stream, counter-clockwise in the (u, v) plane before the coordinates
+are rounded to 16 bits, so a sliver thinner than one output unit can come out with zero or negative
+area. Isoline segments are consecutive pairs, so that a primitive may span two beats. The index stream of a patch is packed
 32 indices a row across batch and strip boundaries. A row is short only at the patch's end and when
 the block closes it early, which happens in two cases. The first is when the vertex stream of the
 patch is held by the window rule below and no full row of the patch is waiting. The second is before
-a primitive that would make the row reach more than 255 positions from the oldest vertex that it
-names to the end of the vertex beat that holds its newest. In a steady stream of quad,
+a group of primitives, at most 48 consecutive indices, that would make the row reach more than 255
+positions from the oldest vertex that it names to the end of the vertex beat that holds its newest.
+The end of beat b is position 8b+7, also when the beat is short. In a steady stream of quad,
 integer, factor-16 patches with ``ds_ready`` high every row is full.
 
 Dispatch keeps the last 256 vertices of each of two patches. The block holds the vertex stream so that
@@ -277,8 +280,10 @@ APB registers
 -------------
 
 The register file follows APB with wait states. Every access to a register held in the APB domain
-completes in its access phase. A read of a counter waits for a value from the core, which takes a few
-``pclk`` cycles. Registers are 32 bits wide at word addresses.
+completes in its access phase, except an access whose setup phase is in the first ``pclk`` cycle after
+``presetn`` rises, which takes one wait state. A read of a counter waits for a value from the core,
+with at most five wait states. Registers are 32 bits wide at word addresses, and an address whose
+bits [1:0] are not 0 is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -333,17 +338,25 @@ completes in its access phase. A read of a counter waits for a value from the co
      - ``GEN_CYCLES``
      - RO
      - 0
-     - Cycles from the first to the last point that the lanes generated for the most recent patch, inclusive
+     - Cycles from the first to the last point that the lanes generated, inclusive, for the most
+       recent patch whose last point has been generated. A culled patch leaves it unchanged.
 
 ``CTRL.enable`` at 0 holds ``hs_ready`` low after the value reaches the core. ``CTRL.max_factor`` is the
-upper clamp of every factor, from 1 to 64. A value of 0 acts as 1 and a value above 64 acts as 64. A
-write to ``CTRL`` completes at once, and the value reaches the core a few ``pclk`` cycles later, when
-``STATUS`` bit 1 falls. A record accepted before that is processed with the previous value. When two
-writes follow closely, the core takes the later one.
+upper clamp of every factor, from 1 to 64. A value of 0 acts as 1 and a value above 64 acts as 64. The
+other bits of ``CTRL`` read 0 and ignore writes. A write to ``CTRL`` completes at once, and the value
+reaches the core a few ``pclk`` cycles later, when ``STATUS`` bit 1 falls. A record accepted before the
+write completes is processed with the previous value, one accepted after ``STATUS`` bit 1 has fallen
+with the new value, and one accepted in between with either. When two writes follow closely, the core
+takes the later one.
+
+``STATUS`` bit 1 is 1 from a write of ``CTRL``, or from a reset of either side, until the value has
+reached the core. Bit 2 is 1 while no patch is in the block, and a running memory test does not clear
+it.
 
 The counters are 32 bits wide, wrap, and are cleared by the core reset. A read returns the counter's
 value at some cycle between the start of the access and ``pready``, and which cycle is free. While the
-core is in reset, a read of a counter ends at once with ``pslverr``. An access to an unmapped address,
+core is in reset, a read of a counter ends at once with ``pslverr``. A read that overlaps the start or
+the end of a core reset ends with ``pslverr`` or returns a value, and which one is free. An access to an unmapped address,
 and a write to a read-only register, ends with ``pslverr``; such a write has no effect and such a
 read returns 0.
 
@@ -365,19 +378,21 @@ Test-Logic-Reset the instruction is ``IDCODE``.
      - 32 bits, 0x1E5A_7001
    * - ``BIST_START``
      - 0010
-     - 1 bit. Update-DR with the bit at 1 requests a memory test.
+     - 1 bit. The falling edge of ``tck`` in Update-DR, with the bit at 1, requests a memory test.
+       ``tck`` may stop after that edge.
    * - ``BIST_STATUS``
      - 0011
      - 10 bits, captured in Capture-DR: [0] done, [1] running, [9:2] fail bit of ``u_store_lo``,
-       ``u_store_hi``, ``u_reuse0`` to ``u_reuse3``, ``u_index0``, ``u_index1``
+       ``u_store_hi``, ``u_reuse0`` to ``u_reuse3``, ``u_index0``, ``u_index1``. Running is 1 from
+       the request until done.
    * - ``BYPASS``
      - 1111 and every other code
      - 1 bit
 
-A memory test request waits until the block is idle, with ``hs_ready`` low from the request on. The
-test then runs March C- over all eight macros at core speed, once with a solid and once with a
-checkerboard background, and takes about 5,200 core cycles. The result is kept until the next test
-or a core reset. A request while a test runs is ignored. To run the test, you:
+A memory test request waits until the block is idle, with ``hs_ready`` low from the fifth rising edge
+of ``clk`` after the request until the test ends. The test then runs March C- over all eight macros at
+core speed, once with a solid and once with a checkerboard background, and takes about 5,200 core
+cycles. The result is kept until the next request or a core reset. A request while a test runs is ignored. To run the test, you:
 
 1. hold ``trst_n`` low, or clock five cycles with ``tms`` high, to reach Test-Logic-Reset;
 2. shift instruction 0010, then a data register of one bit at 1, and pass through Update-DR;
@@ -404,12 +419,18 @@ Resets
        with ``tck`` stopped.
    * - ``presetn``
      - 20 ns
-     - The register file returns to its reset values and ignores accesses. After release, the reset
-       value of ``CTRL`` is carried to the core. Until then the core runs on its last configuration.
+     - Within three ``pclk`` cycles of ``presetn`` going low, the register file returns to its reset
+       values, holds ``pready`` low and ignores accesses. Until then an access completes normally.
+       After release, the reset value of ``CTRL`` is carried to the core. Until then the core runs on
+       its last configuration.
    * - ``trst_n``
      - 40 ns
      - The TAP enters Test-Logic-Reset at once, with or without ``tck`` running. A memory test that
        has started completes and keeps its result, and no new test starts.
+
+``rst_n`` is sampled on ``clk`` and ``presetn`` on ``pclk``, and each also crosses to the other clock,
+so ``clk`` and ``pclk`` must run for the whole minimum length of ``rst_n`` and of ``presetn``. A pulse
+while either clock is stopped can be missed. ``trst_n`` acts without ``tck``.
 
 Every control output is known once the three resets have been applied, from any start state of the
 registers and also with ``tck`` stopped. These are ``hs_ready``, ``ds_valid``,

@@ -19,7 +19,8 @@ Units and pipeline
    * - Module
      - Function
    * - ``patch_input``
-     - Patch port with a two-entry skid buffer
+     - Patch port with a two-entry skid buffer and a count of the records held, from acceptance to
+       retirement
    * - ``patch_store``
      - 256-entry circular store in the two patch macros. Tail, fetch and head pointers, an outstanding
        batch count and a done flag per entry in flip-flops, in-order retirement, and a bypass to the
@@ -105,6 +106,10 @@ Each lane walks a fixed-point coordinate t along the row's positions and maps it
 u = a\ :sub:`u` + s\ :sub:`u` t and v = a\ :sub:`v` + s\ :sub:`v` t, with s\ :sub:`u`, s\ :sub:`v` in
 {-1, 0, +1}.
 
+The lanes take up to three rows a cycle, and rows of one patch and one factor share a step table. A
+row names its table by the factor and a two-bit sequence number that counts only patches with rows,
+so the rows in the dealer's window, from at most three patches, never share a table across patches.
+
 .. list-table:: Row mapping, quad (P the edge factor's positions for ring 0, pu and pv the inside positions otherwise)
    :header-rows: 1
    :widths: 12 44 44
@@ -144,7 +149,8 @@ x = alpha - beta, the first floor(\|x\|/2) steps and every step after 2 min(alph
 of the longer row, and in between the steps alternate, starting with a B-step when alpha is at least
 beta and with an A-step otherwise. Regular rings
 (alpha = beta + 2) thus get a corner triangle at each end and a zigzag in between, and rings of very
-different counts get a fan at each end. Every triangle is counter-clockwise.
+different counts get a fan at each end. Every triangle is counter-clockwise in the walk's coordinates,
+before they are rounded to 16 bits.
 
 A strip is stitched once its row B has been walked, so that strip (e, r) follows row (e, r+1). An
 isoline line of n detail segments gives n segments (a\ :sub:`k`, a\ :sub:`k+1`).
@@ -172,6 +178,10 @@ from the cache (a resend) and takes the next position. The bound of 112 leaves r
 strip, at most 65 + 64 points and 4 resends, within the 256 positions that dispatch keeps. Coinciding
 corners of a degenerate ring share one entry. Every primitive therefore names positions at most 255
 apart.
+
+A resend carries the two-bit number of its patch, counted over every patch, culled ones included. The
+vertex merge's queue holds at most four patches, and a resend enters the stream only when its number
+is the current patch's.
 
 .. list-table:: Vertices, resends and largest back-reference from the reference model (all factors equal)
    :header-rows: 1
@@ -231,9 +241,10 @@ The walk core reports a floor for primitives that it has not yet handed over, an
 the lowest position of its own unsent rows in a monotone queue per patch. Because a vertex may wait
 for the index stream while the index row being filled waits for primitives that need that vertex, a
 partial row is sent at once when the patch's vertex stream is held and no full row of the patch is
-waiting. A row is also closed before a group of primitives that would make it reach more than 255
-positions from its oldest named vertex to the end of the beat that holds its newest, so that every row
-can leave once that beat has. The connectivity unit joins the end of one strip and the start of the
+waiting. A row is also closed before a group of primitives, at most 48 consecutive indices, that would
+make it reach more than 255 positions from its oldest named vertex to the end of the vertex beat that
+holds its newest, so that every row can leave once that beat has. The end of beat b is position 8b+7,
+also when the beat is short. The connectivity unit joins the end of one strip and the start of the
 next in one group only while the two fit that bound, so that a row can always be closed between two
 groups. The first vertex of patch N+2 waits
 until the last index row of patch N has left, since dispatch keeps windows for two patches.
@@ -431,8 +442,9 @@ unit is instanced several times, bits are given per instance.
      - Qualified by
      - Gates
      - Enable
-   * - ``u_patch_input`` ``main_valid``, ``spare_valid``, ``hs_ready``, ``rec_accepted``
-     - 4
+   * - ``u_patch_input`` ``main_valid``, ``spare_valid``, ``hs_ready``, ``rec_accepted``, ``held``,
+       ``retired``
+     - 14
      - control
      -
      - none
@@ -662,8 +674,8 @@ unit is instanced several times, bits are given per instance.
      - 1
      - ``plan_go``
    * - ``u_row_planner`` ``creg_low_a``, ``creg_low_b``, ``creg_high_a``, ``res_base``,
-       ``res_parity``
-     - 59
+       ``res_number``
+     - 60
      - data
      - ``creg_valid``, ``res_count``
      - 1
@@ -833,8 +845,8 @@ unit is instanced several times, bits are given per instance.
      - ``floor_valid``, ``wk_floor_valid``
      - none
      -
-   * - ``u_vertex_merge`` ``vx_valid``, ``parity``, ``res_count``, ``patch_count``
-     - 9
+   * - ``u_vertex_merge`` ``vx_valid``, ``number``, ``res_count``, ``patch_count``
+     - 10
      - control
      -
      - none
@@ -858,7 +870,7 @@ unit is instanced several times, bits are given per instance.
      - none
      -
    * - ``u_vertex_merge`` ``res_entry``
-     - 258
+     - 264
      - data
      - ``res_count``
      - none

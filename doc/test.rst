@@ -124,14 +124,15 @@ Bits shift least significant first, with ``tms`` high on the last bit of each sh
    * - Read the identifier
      - After reset, scan 32 bits. The result is 0x1E5A_7001.
    * - Start the memory test
-     - Load 0010 (``BIST_START``) and scan one bit at 1. The request is raised at Update-DR.
+     - Load 0010 (``BIST_START``) and scan one bit at 1. The request is raised on the falling edge of
+       ``tck`` in Update-DR, and ``tck`` may stop there.
    * - Read the result
      - Load 0011 (``BIST_STATUS``) and scan 10 bits until bit 0 (done) is 1. Bit 1 is running, and
        bits 9 to 2 are the fail bits of ``u_store_lo``, ``u_store_hi``, ``u_reuse0`` to ``u_reuse3``,
        ``u_index0`` and ``u_index1``, 0 for a pass.
 
-The memory test on the final netlist takes the cycles below from the request, which is raised at the
-Update-DR of ``BIST_START``, to the done flag of the memory-test controller. The block was idle, with
+The memory test on the final netlist takes the cycles below from the request, which is raised on the
+falling edge in Update-DR of ``BIST_START``, to the done flag of the memory-test controller. The block was idle, with
 ``clk`` at 1.125 GHz and ``tck`` at 25 MHz. The done flag reaches ``BIST_STATUS`` through a two-flop
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
