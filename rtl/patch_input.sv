@@ -15,6 +15,8 @@ module patch_input (
   output logic         input_idle
 );
 
+  localparam int DEPTH = tess_pkg::STORE_DEPTH;
+
   logic         main_valid;
   logic [255:0] main_data;
   logic         spare_valid;
@@ -28,6 +30,7 @@ module patch_input (
   logic         spare_valid_next;
   logic [8:0]   held;
   logic [8:0]   held_next;
+  logic         held_full;
   logic         retired;
 
   assign take_in = hs_valid & hs_ready;
@@ -45,6 +48,7 @@ module patch_input (
   // that no tag is given again while its patch is in flight. Retirements count a cycle late,
   // which keeps the store's head logic off the port path.
   assign held_next = held + {8'd0, take_in} - {8'd0, retired};
+  assign held_full = ~retired & ((held == 9'(DEPTH)) | ((held == 9'(DEPTH - 1)) & take_in));
 
   // Update the entry flags and the port
   always_ff @(posedge clk) begin
@@ -58,8 +62,7 @@ module patch_input (
     end else begin
       main_valid <= main_valid_next;
       spare_valid <= spare_valid_next;
-      hs_ready <= accept_en & ~(main_valid_next & spare_valid_next)
-                  & (held_next != 9'(tess_pkg::STORE_DEPTH));
+      hs_ready <= accept_en & ~(main_valid_next & spare_valid_next) & ~held_full;
       rec_accepted <= take_in;
       held <= held_next;
       retired <= rec_retired;
