@@ -17,7 +17,9 @@ module factor_unit (
   output logic [41:0]  pd_n,
   output logic [143:0] pd_l,
   output logic [143:0] pd_sa,
-  output logic [143:0] pd_sb
+  output logic [143:0] pd_sb,
+  output logic [21:0]  pd_third,
+  output logic [1:0]   pd_third_rem
 );
 
   localparam int FACTORS = 6;
@@ -287,6 +289,47 @@ module factor_unit (
     divide_handle <= decoded_handle;
   end
 
+  // Divide the first inside factor's full step by three
+  // The division follows the divider a nibble behind, so that the planner receives the third with
+  // the descriptor and can start a triangle's inner rings at once.
+  function automatic logic [5:0] third_of_nibble(input logic [1:0] rem, input logic [3:0] nibble);
+    logic [1:0] r;
+    logic [2:0] t;
+    logic [3:0] q;
+    r = rem;
+    for (int b = 3; b >= 0; b--) begin
+      t = {r, nibble[b]};
+      q[b] = t >= 3'd3;
+      r = q[b] ? 2'(t - 3'd3) : t[1:0];
+    end
+    third_of_nibble = {q, r};
+  endfunction
+
+  logic [13:0] third_partial;
+  logic [1:0]  third_partial_rem;
+  logic [3:0]  third_next;
+  logic [1:0]  third_next_rem;
+  logic        third_clk;
+
+  // Take the nibble of the last step from the divider's quotient register
+  assign {third_next, third_next_rem} = third_of_nibble(third_partial_rem, divide_quotient[4][7:4]);
+
+  clock_gate u_third_gate (
+    .clk     (clk),
+    .en      (divide_load || divide_advance),
+    .scan_en (scan_en),
+    .gclk    (third_clk)
+  );
+
+  always_ff @(posedge third_clk) begin
+    if (divide_load) begin
+      third_partial_rem <= 2'd0;
+    end else begin
+      third_partial <= {third_partial[9:0], third_next};
+      third_partial_rem <= third_next_rem;
+    end
+  end
+
   // Finish the short steps from the partial product
   logic [FACTORS-1:0][23:0] short_a;
   logic [FACTORS-1:0][23:0] short_b;
@@ -393,6 +436,26 @@ module factor_unit (
 
     always_ff @(posedge pd_sb_clk) begin
       pd_sb[48*k +: 48] <= {short_b[2*k + 1], short_b[2*k]};
+    end
+  end
+
+  // Hand the third over with the steps, its last nibble in the finishing cycle.
+  // Its two top bits are left out, as no full step is above ONE.
+  logic pd_third_clk;
+
+  clock_gate u_pd_third_gate (
+    .clk     (clk),
+    .en      (pd_sa_load),
+    .scan_en (scan_en),
+    .gclk    (pd_third_clk)
+  );
+
+  always_ff @(posedge pd_third_clk) begin
+    if (divide_done) begin
+      pd_third[21:4] <= {third_partial, third_next};
+      pd_third_rem <= third_next_rem;
+    end else begin
+      {pd_third[3:0], pd_third_rem} <= third_of_nibble(pd_third_rem, pd_l[4*24 +: 4]);
     end
   end
 

@@ -18,6 +18,8 @@ module ring_sequencer #(
   input  logic [143:0]             pd_l,
   input  logic [143:0]             pd_sa,
   input  logic [143:0]             pd_sb,
+  input  logic [21:0]              pd_third,
+  input  logic [1:0]               pd_third_rem,
 
   // Reuse cache banks
   output logic [3:0]               rc_ce,
@@ -120,6 +122,8 @@ module ring_sequencer #(
     .pd_l            (pd_l),
     .pd_sa           (pd_sa),
     .pd_sb           (pd_sb),
+    .pd_third        (pd_third),
+    .pd_third_rem    (pd_third_rem),
     .rc_ce           (rc_ce),
     .rc_we           (rc_we),
     .rc_addr         (rc_addr),

@@ -18,6 +18,8 @@ module row_planner #(
   input  logic [143:0] pd_l,
   input  logic [143:0] pd_sa,
   input  logic [143:0] pd_sb,
+  input  logic [21:0]  pd_third,
+  input  logic [1:0]   pd_third_rem,
 
   // Reuse cache banks
   output logic [3:0]   rc_ce,
@@ -91,6 +93,7 @@ module row_planner #(
   localparam logic [23:0] ONE = 24'h800000;
   localparam logic [23:0] HALF_LSB = 24'd128;
   localparam logic [6:0]  NONE = 7'h7f;
+  localparam logic [23:0] ONE_THIRD = 24'h2aaaaa;
 
   localparam logic [2:0] OP_ROW = 3'd0;
   localparam logic [2:0] OP_REUSE = 3'd1;
@@ -234,6 +237,7 @@ module row_planner #(
   // computes its geometry, and the plan stage holds it for the planner.
   logic   fetch_valid;
   op_t    fetch_op;
+  logic   fetch_inner;
   fetch_t fetch_info;
   logic   ring_valid;
   op_t    ring_op;
@@ -260,15 +264,11 @@ module row_planner #(
   logic [23:0] third;
   logic [1:0]  third_rem;
 
-  // Triangle: 2 L, 2 Sa and 2 Sb of the inside factor divided by three
-  logic [2:0][27:0] div_word;
-  logic [2:0][1:0]  div_rem;
-  logic [2:0]       div_count;
-  logic             div_busy;
-  logic             third_pending;
+  // Third of the inside factor's full step, for triangles
+  logic [21:0] step_third;
+  logic [1:0]  step_third_rem;
 
   logic  advance;
-  logic  geometry_ok;
   logic  plan_may_row;
   logic  taken;
   logic  accept;
@@ -506,9 +506,8 @@ module row_planner #(
     op2_info = fetch_of(shape_in, op2_in);
   end
 
-  // Move the operation pipeline when the plan stage is free and the ring stage can compute
-  assign geometry_ok = ~(shape.triangle & (div_busy | third_pending) & (ring_op.kind == OP_ROW) & (ring_op.r != 6'd0));
-  assign advance = (~plan_valid | taken) & (~ring_valid | geometry_ok);
+  // Move the operation pipeline when the plan stage is free
+  assign advance = ~plan_valid | taken;
   assign pd_ready = ~ring_valid & (~plan_valid | taken) & row_space & ~(plan_valid & plan_may_row);
   assign accept = pd_valid & pd_ready;
 
@@ -548,6 +547,8 @@ module row_planner #(
     desc_domain <= pd_domain;
     desc_tag <= pd_tag;
     fn <= pd_n;
+    step_third <= pd_third;
+    step_third_rem <= pd_third_rem;
   end
 
   always_ff @(posedge desc_clk[1]) begin
@@ -604,75 +605,16 @@ module row_planner #(
       ring_info <= fetch_of(shape_in, op1_in);
       ring_factor <= factor_of(shape_in, op1_in);
       fetch_op <= op2_in;
+      fetch_inner <= op2_in.r == shape_in.rings;
       fetch_info <= op2_info;
     end else begin
       ring_op <= fetch_op;
       ring_info <= fetch_info;
       ring_factor <= factor_of(shape, fetch_op);
       fetch_op <= next_fetch;
+      fetch_inner <= next_fetch.r == shape.rings;
       fetch_info <= next_info;
     end
-  end
-
-  // Divide the triangle's doubled steps by three, seven bits a cycle
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      div_count <= 3'd0;
-      div_busy <= 1'b0;
-    end else if (accept) begin
-      div_count <= 3'd0;
-      div_busy <= shape_in.triangle & (shape_in.rings != 6'd0);
-    end else if (div_busy) begin
-      div_count <= div_count + 3'd1;
-      div_busy <= (div_count != 3'd3);
-    end
-  end
-
-  logic [2:0][27:0] div_word_in;
-  logic [2:0][1:0]  div_rem_in;
-  logic [1:0]       divide_clk;
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      logic [1:0] rem;
-      logic [27:0] word;
-      logic [2:0] t;
-      rem = div_rem[k];
-      word = div_word[k];
-      for (int b = 0; b < 7; b++) begin
-        t = {rem, word[27]};
-        word = {word[26:0], t >= 3'd3};
-        rem = (t >= 3'd3) ? 2'(t - 3'd3) : t[1:0];
-      end
-      div_word_in[k] = word;
-      div_rem_in[k] = rem;
-    end
-
-    // Load the doubled steps of a new patch
-    if (accept) begin
-      div_word_in[0] = {3'd0, pd_l[4*24 +: 24], 1'b0};
-      div_word_in[1] = {3'd0, pd_sa[4*24 +: 24], 1'b0};
-      div_word_in[2] = {3'd0, pd_sb[4*24 +: 24], 1'b0};
-      div_rem_in = '0;
-    end
-  end
-
-  for (genvar g = 0; g < 2; g++) begin : g_divide_gate
-    clock_gate u_gate (
-      .clk     (clk),
-      .en      (accept | div_busy),
-      .scan_en (scan_en),
-      .gclk    (divide_clk[g])
-    );
-  end
-
-  always_ff @(posedge divide_clk[0]) begin
-    div_word[1:0] <= div_word_in[1:0];
-  end
-
-  always_ff @(posedge divide_clk[1]) begin
-    div_word[2] <= div_word_in[2];
-    div_rem <= div_rem_in;
   end
 
   // Ring values for the ring stage's operation
@@ -784,44 +726,43 @@ module row_planner #(
     hi_b <= hi_b_in;
   end
 
-  // Third of the triangle's ring, once the divider has finished
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      third_pending <= 1'b0;
-    end else if (accept) begin
-      third_pending <= shape_in.triangle & (op1_in.r != 6'd0);
-    end else if (third_pending & ~div_busy) begin
-      third_pending <= 1'b0;
-    end
-  end
+  // Third of a triangle's ring, floor(2 p[r] / 3)
+  // Up to ring R - 1 the positions sum full steps only. Ring R lies at the middle of the edge, so
+  // 2 p[R] is ONE for an even count and ONE - L for an odd one, less the odd unit of the short steps.
+  function automatic logic [25:0] step_third_of(input logic [21:0] q, input logic [1:0] m);
+    step_third_of = {1'b0, q, m == 2'd2, m == 2'd1, m == 2'd2};
+  endfunction
+
+  function automatic logic [23:0] inner_third_of(input logic odd, input logic [21:0] q, input logic [1:0] m,
+                                                 input logic l0);
+    inner_third_of = odd ? ONE_THIRD - {2'd0, q} - {23'd0, (m == 2'd2) & l0} : ONE_THIRD;
+  endfunction
 
   always_ff @(posedge clk) begin
-    logic [2:0] fa;
-    logic [6:0] na;
-    logic [1:0] k0;
+    logic [23:0] q;
+    logic [1:0] m;
+    logic [2:0] sum;
     if (accept) begin
-      third <= 24'd0;
-      third_rem <= 2'd0;
-    end else begin
-      fa = shape.iso ? 3'd0 : 3'd4;
-      na = fn[fa];
-      if (third_pending & ~div_busy) begin
-        // The divider has finished while the ring stage waits at ring 1 of wedge 0
-        k0 = kind_at(na == 7'd1, slot_a_a, slot_b_a, 7'd0);
-        third <= (k0 == 2'd1) ? div_word[1][23:0] : ((k0 == 2'd2) ? div_word[2][23:0] : div_word[0][23:0]);
-        third_rem <= (k0 == 2'd1) ? div_rem[1] : ((k0 == 2'd2) ? div_rem[2] : div_rem[0]);
+      // Ring 1 of wedge 0 goes to the ring stage with the descriptor
+      if (~shape_in.triangle | (op1_in.r == 6'd0)) begin
+        third <= 24'd0;
+        third_rem <= 2'd0;
+      end else if (shape_in.rings == 6'd1) begin
+        third <= inner_third_of(shape_in.fill, pd_third, pd_third_rem, pd_l[4*24]);
+        third_rem <= 2'd0;
+      end else begin
+        {third, third_rem} <= step_third_of(pd_third, pd_third_rem);
       end
-      if (advance & fetch_valid) begin
-        if (ring_start) begin
-          third <= 24'd0;
+    end else if (advance & fetch_valid) begin
+      if (ring_start) begin
+        third <= 24'd0;
+        third_rem <= 2'd0;
+      end else if ((fetch_op.r != ring_op.r) & shape.triangle) begin
+        if (fetch_inner) begin
+          third <= inner_third_of(shape.fill, step_third, step_third_rem, fl[4][0]);
           third_rem <= 2'd0;
-        end else if ((fetch_op.r != ring_op.r) & shape.triangle) begin
-          logic [23:0] q;
-          logic [1:0] m;
-          logic [2:0] sum;
-          k0 = kind_at(na == 7'd1, slot_a_a, slot_b_a, {1'b0, ring_op.r});
-          q = (k0 == 2'd1) ? div_word[1][23:0] : ((k0 == 2'd2) ? div_word[2][23:0] : div_word[0][23:0]);
-          m = (k0 == 2'd1) ? div_rem[1] : ((k0 == 2'd2) ? div_rem[2] : div_rem[0]);
+        end else begin
+          {q, m} = step_third_of(step_third, step_third_rem);
           sum = {1'b0, third_rem} + {1'b0, m};
           third <= third + q + {23'd0, sum >= 3'd3};
           third_rem <= (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];

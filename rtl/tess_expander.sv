@@ -88,6 +88,8 @@ module tess_expander (
   logic [143:0] pd_l;
   logic [143:0] pd_sa;
   logic [143:0] pd_sb;
+  logic [21:0]  pd_third;
+  logic [1:0]   pd_third_rem;
 
   // Reuse cache ports
   logic [3:0]   rc_ce;
@@ -250,7 +252,9 @@ module tess_expander (
     .pd_n           (pd_n),
     .pd_l           (pd_l),
     .pd_sa          (pd_sa),
-    .pd_sb          (pd_sb)
+    .pd_sb          (pd_sb),
+    .pd_third       (pd_third),
+    .pd_third_rem   (pd_third_rem)
   );
 
   walk_core u_walk_core (
@@ -267,6 +271,8 @@ module tess_expander (
     .pd_l           (pd_l),
     .pd_sa          (pd_sa),
     .pd_sb          (pd_sb),
+    .pd_third       (pd_third),
+    .pd_third_rem   (pd_third_rem),
     .rc_ce          (rc_ce),
     .rc_we          (rc_we),
     .rc_addr        (rc_addr),

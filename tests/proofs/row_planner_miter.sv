@@ -12,6 +12,8 @@ module row_planner_miter (
   input wire [143:0] pd_l,
   input wire [143:0] pd_sa,
   input wire [143:0] pd_sb,
+  input wire [21:0] pd_third,
+  input wire [1:0] pd_third_rem,
   input wire [255:0] rc_rd,
   input wire row_space,
   input wire resend_space,
@@ -31,7 +33,7 @@ module row_planner_miter (
   // Reset over the first cycle, and change inputs only while the clock is low
   always @($global_clock) begin
     if (step < 2'd2) assume (rst);
-    if (clk) assume ({rst, scan_en, pd_valid, pd_tag, pd_handle, pd_domain, pd_cull, pd_n, pd_l, pd_sa, pd_sb, rc_rd, row_space, resend_space, patch_space, sc_ready} == $past({rst, scan_en, pd_valid, pd_tag, pd_handle, pd_domain, pd_cull, pd_n, pd_l, pd_sa, pd_sb, rc_rd, row_space, resend_space, patch_space, sc_ready}));
+    if (clk) assume ({rst, scan_en, pd_valid, pd_tag, pd_handle, pd_domain, pd_cull, pd_n, pd_l, pd_sa, pd_sb, pd_third, pd_third_rem, rc_rd, row_space, resend_space, patch_space, sc_ready} == $past({rst, scan_en, pd_valid, pd_tag, pd_handle, pd_domain, pd_cull, pd_n, pd_l, pd_sa, pd_sb, pd_third, pd_third_rem, rc_rd, row_space, resend_space, patch_space, sc_ready}));
   end
 
   wire gold_pd_ready;
@@ -158,6 +160,8 @@ module row_planner_miter (
     .pd_l (pd_l),
     .pd_sa (pd_sa),
     .pd_sb (pd_sb),
+    .pd_third (pd_third),
+    .pd_third_rem (pd_third_rem),
     .rc_rd (rc_rd),
     .row_space (row_space),
     .resend_space (resend_space),
@@ -233,6 +237,8 @@ module row_planner_miter (
     .pd_l (pd_l),
     .pd_sa (pd_sa),
     .pd_sb (pd_sb),
+    .pd_third (pd_third),
+    .pd_third_rem (pd_third_rem),
     .rc_rd (rc_rd),
     .row_space (row_space),
     .resend_space (resend_space),
