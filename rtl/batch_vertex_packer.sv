@@ -28,7 +28,8 @@ module batch_vertex_packer (
   output logic [255:0] beat_data,
   output logic [3:0]   beat_count,
   output logic [12:0]  beat_index,
-  output logic         beat_last
+  output logic         beat_last,
+  output logic         beat_held
 );
 
   logic         mid;
@@ -50,6 +51,8 @@ module batch_vertex_packer (
   logic [4:0]   total;
   logic         fits;
   logic         accept;
+  logic         closing;
+  logic         direct;
   logic [255:0] rotated;
   logic [255:0] merged;
   logic [5:0]   batch_offset;
@@ -74,12 +77,18 @@ module batch_vertex_packer (
   assign start = vx_valid && !mid && !closed;
   assign waiting = closed || vx_valid;
 
+  // Send a last beat with the group that closes it when it may leave at once.
+  // beat_go checks the window for a whole beat, which covers a shorter one.
+  assign closing = vx_last && fits && (total != 5'd0 || had);
+  assign direct = accept && closing && beat_go;
+
   // Beat leaving this cycle
-  assign beat_valid = (accept && !fits) || (closed && beat_go);
+  assign beat_valid = (accept && !fits) || (closed && beat_go) || direct;
   assign beat_data = merged;
-  assign beat_count = closed ? closed_count : 4'd8;
+  assign beat_count = closed ? closed_count : (direct ? total[3:0] : 4'd8);
   assign beat_index = beat;
-  assign beat_last = closed;
+  assign beat_last = closed || direct;
+  assign beat_held = closed;
 
   // Flag a group that holds position 32k
   assign batch_offset = {1'b0, beat[1:0], fill};
@@ -96,7 +105,7 @@ module batch_vertex_packer (
     closed_count_next = closed_count;
     seq_next = seq;
     empty_end = 1'b0;
-    if (closed) begin
+    if (closed || direct) begin
       if (beat_go) begin
         mid_next = 1'b0;
         had_next = 1'b0;

@@ -91,6 +91,7 @@ module batcher #(
   logic [3:0]   beat_count;
   logic [12:0]  beat_index;
   logic         beat_last;
+  logic         beat_held;
 
   batch_vertex_packer u_vertex (
     .clk         (clk),
@@ -115,7 +116,8 @@ module batcher #(
     .beat_data   (beat_data),
     .beat_count  (beat_count),
     .beat_index  (beat_index),
-    .beat_last   (beat_last)
+    .beat_last   (beat_last),
+    .beat_held   (beat_held)
   );
 
   // Index packer
@@ -281,9 +283,9 @@ module batcher #(
     .patch_done_tag   (patch_done_tag)
   );
 
-  // Beat into the port: a vertex beat, an index row or both. A full beat leaves with the group that
-  // completes it, possibly in the cycle the patch's slot entry is written, so it takes the channel's tag
-  // and handle.
+  // Beat into the port: a vertex beat, an index row or both. A beat that leaves with the group that
+  // completes it may do so in the cycle the patch's slot entry is written, so only a held last beat
+  // takes the entry's tag and handle.
   localparam int ENTRY = 512 + 4 + 8 + 1 + 1 + 32 + 6 + 8 + 1 + 1 + 1 + 3;
 
   logic             v_slot;
@@ -304,10 +306,10 @@ module batcher #(
     row_out_data,
     beat_data,
     beat_valid ? beat_count : 4'd0,
-    beat_last ? tag[v_slot] : vx_tag,
+    beat_held ? tag[v_slot] : vx_tag,
     beat_valid && beat_index == 13'd0 && beat_count != 4'd0,
     beat_valid && beat_last,
-    beat_last ? handle[v_slot] : vx_handle,
+    beat_held ? handle[v_slot] : vx_handle,
     row_out_count,
     tag[row_out_slot],
     row_out_first,

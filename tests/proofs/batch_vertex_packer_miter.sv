@@ -40,6 +40,7 @@ module batch_vertex_packer_miter (
   wire [3:0] gold_beat_count;
   wire [12:0] gold_beat_index;
   wire gold_beat_last;
+  wire gold_beat_held;
   wire mutant_vx_ready;
   wire [1:0] mutant_seq;
   wire mutant_start;
@@ -54,6 +55,7 @@ module batch_vertex_packer_miter (
   wire [3:0] mutant_beat_count;
   wire [12:0] mutant_beat_index;
   wire mutant_beat_last;
+  wire mutant_beat_held;
 
   batch_vertex_packer u_gold (
     .clk (clk),
@@ -78,7 +80,8 @@ module batch_vertex_packer_miter (
     .beat_data (gold_beat_data),
     .beat_count (gold_beat_count),
     .beat_index (gold_beat_index),
-    .beat_last (gold_beat_last)
+    .beat_last (gold_beat_last),
+    .beat_held (gold_beat_held)
   );
 
   batch_vertex_packer_mutant u_mutant (
@@ -104,7 +107,8 @@ module batch_vertex_packer_miter (
     .beat_data (mutant_beat_data),
     .beat_count (mutant_beat_count),
     .beat_index (mutant_beat_index),
-    .beat_last (mutant_beat_last)
+    .beat_last (mutant_beat_last),
+    .beat_held (mutant_beat_held)
   );
 
   // Compare every output in every step
@@ -123,6 +127,7 @@ module batch_vertex_packer_miter (
     beat_count_equal: assert (gold_beat_count == mutant_beat_count);
     beat_index_equal: assert (gold_beat_index == mutant_beat_index);
     beat_last_equal: assert (gold_beat_last == mutant_beat_last);
+    beat_held_equal: assert (gold_beat_held == mutant_beat_held);
   end
 
 endmodule
