@@ -626,7 +626,7 @@ module row_planner #(
   logic [23:0] lo_b_in;
   logic [23:0] next_b_in;
   logic [23:0] hi_b_in;
-  logic [2:0]  ring_clk;
+  logic [3:0]  ring_clk;
 
   assign ring_start = (fetch_op.kind == OP_ROW) & (fetch_op.r == 6'd0);
   assign ring_load = accept | (advance & fetch_valid & (ring_start | (fetch_op.r != ring_op.r)));
@@ -702,7 +702,7 @@ module row_planner #(
     end
   end
 
-  for (genvar g = 0; g < 3; g++) begin : g_ring_gate
+  for (genvar g = 0; g < 4; g++) begin : g_ring_gate
     clock_gate u_gate (
       .clk     (clk),
       .en      (ring_load),
@@ -738,11 +738,14 @@ module row_planner #(
     inner_third_of = odd ? ONE_THIRD - {2'd0, q} - {23'd0, (m == 2'd2) & l0} : ONE_THIRD;
   endfunction
 
-  always_ff @(posedge clk) begin
+  // Take the third with the ring values.
+  // With the ring stage empty only a new descriptor loads them, so ring_valid picks the start value
+  // and the late accept stays on the gate's enable, off the adders' inputs.
+  always_ff @(posedge ring_clk[3]) begin
     logic [23:0] q;
     logic [1:0] m;
     logic [2:0] sum;
-    if (accept) begin
+    if (~ring_valid) begin
       // Ring 1 of wedge 0 goes to the ring stage with the descriptor
       if (~shape_in.triangle | (op1_in.r == 6'd0)) begin
         third <= 24'd0;
@@ -753,21 +756,17 @@ module row_planner #(
       end else begin
         {third, third_rem} <= step_third_of(pd_third, pd_third_rem);
       end
-    end else if (advance & fetch_valid) begin
-      if (ring_start) begin
-        third <= 24'd0;
-        third_rem <= 2'd0;
-      end else if ((fetch_op.r != ring_op.r) & shape.triangle) begin
-        if (fetch_inner) begin
-          third <= inner_third_of(shape.fill, step_third, step_third_rem, fl[4][0]);
-          third_rem <= 2'd0;
-        end else begin
-          {q, m} = step_third_of(step_third, step_third_rem);
-          sum = {1'b0, third_rem} + {1'b0, m};
-          third <= third + q + {23'd0, sum >= 3'd3};
-          third_rem <= (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-        end
-      end
+    end else if (ring_start | ~shape.triangle) begin
+      third <= 24'd0;
+      third_rem <= 2'd0;
+    end else if (fetch_inner) begin
+      third <= inner_third_of(shape.fill, step_third, step_third_rem, fl[4][0]);
+      third_rem <= 2'd0;
+    end else begin
+      {q, m} = step_third_of(step_third, step_third_rem);
+      sum = {1'b0, third_rem} + {1'b0, m};
+      third <= third + q + {23'd0, sum >= 3'd3};
+      third_rem <= (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
     end
   end
 
