@@ -89,6 +89,8 @@ module tess_expander (
   logic [143:0] pd_l;
   logic [143:0] pd_sa;
   logic [143:0] pd_sb;
+  logic [21:0]  pd_third;
+  logic [1:0]   pd_third_rem;
 
   // Reuse cache ports
   logic [3:0]   rc_ce;
@@ -253,7 +255,9 @@ module tess_expander (
     .pd_n           (pd_n),
     .pd_l           (pd_l),
     .pd_sa          (pd_sa),
-    .pd_sb          (pd_sb)
+    .pd_sb          (pd_sb),
+    .pd_third       (pd_third),
+    .pd_third_rem   (pd_third_rem)
   );
 
   walk_core u_walk_core (
@@ -270,6 +274,8 @@ module tess_expander (
     .pd_l           (pd_l),
     .pd_sa          (pd_sa),
     .pd_sb          (pd_sb),
+    .pd_third       (pd_third),
+    .pd_third_rem   (pd_third_rem),
     .rc_ce          (rc_ce),
     .rc_we          (rc_we),
     .rc_addr        (rc_addr),
