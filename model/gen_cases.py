@@ -252,6 +252,9 @@ def small():
     late = [Case([1.0, 1.0, 1.0, 1.0], [1.0, 1.0], TRIANGLE, rng.choice(MODES), rng.getrandbits(28))
             for _ in range(120)]
     cases.add('factor 1, records 920 to 1039, whose handles differ in bit 10 across 1024', 64, late)
+    fill = [Case([float(rng.randint(1, 3)) for _ in range(4)], [float(rng.randint(1, 3)) for _ in range(2)],
+                 rng.choice((TRIANGLE, QUAD)), INTEGER) for _ in range(300)]
+    cases.add('integer triangles and quads of factors 1 to 3, more than the store holds', 64, fill)
     return cases
 
 
