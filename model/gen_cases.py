@@ -280,6 +280,16 @@ def window():
     corner = [Case([8.0, 8.0, 32.0, 64.0], [3.0, 49.0], QUAD, INTEGER),
               Case([1.0, 1.0, 64.0, 64.0], [3.0, 43.0], QUAD, INTEGER)]
     cases.add('quads of 257 vertices whose wedge 3 strip names position 0', 64, corner)
+    culled_quad = Case([4.0, -1.0, 4.0, 4.0], [4.0, 4.0], QUAD, INTEGER)
+    cases.add('resends two patches apart, across a culled record', 64,
+              [Case([0x41D00000, 0x423A86A3, 0.0, 0.0], [0.0, 0.0], ISOLINE, INTEGER), culled_quad,
+               Case([2.0, 4.12, 6.0, 7.0], [64.0, 5.35], QUAD, FRAC_EVEN)])
+    rng = random.Random(8)
+    lead = [small_case(rng, 3.0) for _ in range(10)]
+    cases.add('resends two patches apart, after ten small patches', 64,
+              lead + [Case([0x42091600, 0x3FBC8000, 0.0, 0.0], [0.0, 0.0], ISOLINE, FRAC_ODD),
+                      Case([2.0, 3.0, 3.0, 0.0], [2.0, 0.0], TRIANGLE, INTEGER),
+                      Case([4.0, 5.3, 31.0, 2.7], [64.0, 2.18], QUAD, FRAC_EVEN)])
     return cases
 
 
