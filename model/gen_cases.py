@@ -351,6 +351,12 @@ def edge():
                 Case([64.0, 3.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, FRAC_ODD)]
     for clamp in (1, 2, 3, 7, 16, 33, 63, 0, 100, 127, 64):
         cases.add(f'standard records, clamp {clamp}', clamp, standard)
+    culled_quad = Case([4.0, 0.0, 4.0, 4.0], [4.0, 4.0], QUAD, INTEGER)
+    cases.add('isolines four patches apart, three culled records between', 64,
+              [Case([5.06, 14.2, 3.19, 17.05], [63.0, 7.0], QUAD, FRAC_ODD),
+               Case([5.0, 20.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, INTEGER),
+               culled_quad, culled_quad, culled_quad,
+               Case([3.0, 13.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, INTEGER)])
     return cases
 
 
