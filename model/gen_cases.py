@@ -232,6 +232,27 @@ def workload():
     cases.add('quad integer 16, one patch', 64, [quad16])
     cases.add('quad integer 16, stream of 40', 64, [quad16] * 40)
     cases.add('quad integer 64, sustained stream of 8', 64, [uniform(QUAD, INTEGER, 64.0)] * 8)
+    cases.add('single patches for the first-batch latency', 64, latency_cases())
+    return cases
+
+
+def latency_cases():
+    """Every domain and partitioning at factors 1 to 64, then uneven factors."""
+    cases = []
+    for domain in (TRIANGLE, QUAD, ISOLINE):
+        for mode in MODES:
+            for factor in (1.0, 2.0, 5.0, 6.0, 16.0, 64.0):
+                cases.append(uniform(domain, mode, factor))
+    for mode in MODES:
+        cases.append(Case([1.0, 28.0, 47.0, 0.0], [5.0, 0.0], TRIANGLE, mode))
+        cases.append(Case([64.0, 1.0, 1.0, 0.0], [1.0, 0.0], TRIANGLE, mode))
+        cases.append(Case([2.0, 4.12, 6.0, 7.0], [64.0, 5.35], QUAD, mode))
+        cases.append(Case([1.0, 64.0, 3.0, 17.0], [2.0, 40.0], QUAD, mode))
+        cases.append(Case([64.0, 1.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, mode))
+        cases.append(Case([1.0, 64.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, mode))
+    for factor in (1.5, 2.5, 3.3, 5.5):
+        cases.append(uniform(TRIANGLE, FRAC_EVEN, factor))
+        cases.append(uniform(TRIANGLE, FRAC_ODD, factor))
     return cases
 
 
