@@ -232,6 +232,27 @@ def workload():
     cases.add('quad integer 16, one patch', 64, [quad16])
     cases.add('quad integer 16, stream of 40', 64, [quad16] * 40)
     cases.add('quad integer 64, sustained stream of 8', 64, [uniform(QUAD, INTEGER, 64.0)] * 8)
+    cases.add('single patches for the first-batch latency', 64, latency_cases())
+    return cases
+
+
+def latency_cases():
+    """Every domain and partitioning at factors 1 to 64, then uneven factors."""
+    cases = []
+    for domain in (TRIANGLE, QUAD, ISOLINE):
+        for mode in MODES:
+            for factor in (1.0, 2.0, 5.0, 6.0, 16.0, 64.0):
+                cases.append(uniform(domain, mode, factor))
+    for mode in MODES:
+        cases.append(Case([1.0, 28.0, 47.0, 0.0], [5.0, 0.0], TRIANGLE, mode))
+        cases.append(Case([64.0, 1.0, 1.0, 0.0], [1.0, 0.0], TRIANGLE, mode))
+        cases.append(Case([2.0, 4.12, 6.0, 7.0], [64.0, 5.35], QUAD, mode))
+        cases.append(Case([1.0, 64.0, 3.0, 17.0], [2.0, 40.0], QUAD, mode))
+        cases.append(Case([64.0, 1.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, mode))
+        cases.append(Case([1.0, 64.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, mode))
+    for factor in (1.5, 2.5, 3.3, 5.5):
+        cases.append(uniform(TRIANGLE, FRAC_EVEN, factor))
+        cases.append(uniform(TRIANGLE, FRAC_ODD, factor))
     return cases
 
 
@@ -252,6 +273,9 @@ def small():
     late = [Case([1.0, 1.0, 1.0, 1.0], [1.0, 1.0], TRIANGLE, rng.choice(MODES), rng.getrandbits(28))
             for _ in range(120)]
     cases.add('factor 1, records 920 to 1039, whose handles differ in bit 10 across 1024', 64, late)
+    fill = [Case([float(rng.randint(1, 3)) for _ in range(4)], [float(rng.randint(1, 3)) for _ in range(2)],
+                 rng.choice((TRIANGLE, QUAD)), INTEGER) for _ in range(300)]
+    cases.add('integer triangles and quads of factors 1 to 3, more than the store holds', 64, fill)
     return cases
 
 
@@ -277,6 +301,16 @@ def window():
     corner = [Case([8.0, 8.0, 32.0, 64.0], [3.0, 49.0], QUAD, INTEGER),
               Case([1.0, 1.0, 64.0, 64.0], [3.0, 43.0], QUAD, INTEGER)]
     cases.add('quads of 257 vertices whose wedge 3 strip names position 0', 64, corner)
+    culled_quad = Case([4.0, -1.0, 4.0, 4.0], [4.0, 4.0], QUAD, INTEGER)
+    cases.add('resends two patches apart, across a culled record', 64,
+              [Case([0x41D00000, 0x423A86A3, 0.0, 0.0], [0.0, 0.0], ISOLINE, INTEGER), culled_quad,
+               Case([2.0, 4.12, 6.0, 7.0], [64.0, 5.35], QUAD, FRAC_EVEN)])
+    rng = random.Random(8)
+    lead = [small_case(rng, 3.0) for _ in range(10)]
+    cases.add('resends two patches apart, after ten small patches', 64,
+              lead + [Case([0x42091600, 0x3FBC8000, 0.0, 0.0], [0.0, 0.0], ISOLINE, FRAC_ODD),
+                      Case([2.0, 3.0, 3.0, 0.0], [2.0, 0.0], TRIANGLE, INTEGER),
+                      Case([4.0, 5.3, 31.0, 2.7], [64.0, 2.18], QUAD, FRAC_EVEN)])
     return cases
 
 
@@ -338,6 +372,12 @@ def edge():
                 Case([64.0, 3.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, FRAC_ODD)]
     for clamp in (1, 2, 3, 7, 16, 33, 63, 0, 100, 127, 64):
         cases.add(f'standard records, clamp {clamp}', clamp, standard)
+    culled_quad = Case([4.0, 0.0, 4.0, 4.0], [4.0, 4.0], QUAD, INTEGER)
+    cases.add('isolines four patches apart, three culled records between', 64,
+              [Case([5.06, 14.2, 3.19, 17.05], [63.0, 7.0], QUAD, FRAC_ODD),
+               Case([5.0, 20.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, INTEGER),
+               culled_quad, culled_quad, culled_quad,
+               Case([3.0, 13.0, 0.0, 0.0], [0.0, 0.0], ISOLINE, INTEGER)])
     return cases
 
 
