@@ -253,6 +253,18 @@ def latency_cases():
     for factor in (1.5, 2.5, 3.3, 5.5):
         cases.append(uniform(TRIANGLE, FRAC_EVEN, factor))
         cases.append(uniform(TRIANGLE, FRAC_ODD, factor))
+
+    # Short rows: one-segment edges around small inside factors, in every domain and mode
+    uneven = [([5.0, 5.0, 5.0, 5.0], [2.0, 3.0]), ([1.0, 1.0, 1.0, 1.0], [6.0, 2.0]),
+              ([2.0, 1.0, 3.0, 1.0], [1.0, 9.0]), ([3.0, 64.0, 1.0, 2.0], [7.0, 4.0]),
+              ([1.0, 1.0, 1.0, 1.0], [2.0, 2.0]), ([1.5, 1.0, 1.0, 1.0], [3.0, 3.0]),
+              ([64.0, 1.0, 1.0, 64.0], [1.0, 1.0])]
+    for domain in (TRIANGLE, QUAD, ISOLINE):
+        for mode in MODES:
+            for factor in (3.0, 4.0):
+                cases.append(uniform(domain, mode, factor))
+            for edges, insides in uneven:
+                cases.append(Case(edges, insides, domain, mode))
     return cases
 
 
