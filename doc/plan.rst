@@ -283,7 +283,15 @@ registers it then.
 Latency to the first batch
 --------------------------
 
-.. list-table:: Budget from acceptance to the first beat (goal 24 cycles)
+The first beat leaves once eight vertices of the patch have been generated, or the whole patch if it
+has fewer. A patch whose first row holds eight points or more is therefore quickest, and one whose
+first rows hold one or two points each is slowest, since the planner sends one row a cycle. The
+budget below is that of the worst patch measured, a quad with every edge factor 1 and inside factors 2
+and 2 in fractional odd partitioning, whose eighth vertex lies in its sixth row. The bench times 240
+single patches of every domain and mode sent into an idle block (run ``workload``), and a quad,
+integer, factor 16 takes 18 cycles.
+
+.. list-table:: Budget from acceptance to the first beat, worst patch (goal 24 cycles)
    :header-rows: 1
    :widths: 60 20
 
@@ -291,14 +299,24 @@ Latency to the first batch
      - Cycles
    * - Skid buffer and store bypass to the factor unit
      - 2
-   * - Factor unit
-     - 10
-   * - Sequencer to the first vertex group
+   * - Factor unit to the planner's descriptor
+     - 9
+   * - Planner, six rows of one or two points
      - 6
+   * - Point dealer
+     - 2
+   * - Lanes
+     - 3
+   * - Vertex merge
+     - 1
    * - Batcher and port register
-     - 4
+     - 1
    * - Total
-     - 22
+     - 24
+
+A triangle's inner rings are offset by a third of the inside factor's step, which the factor unit
+divides while it computes the steps and hands over with the descriptor, so no ring waits for a
+division. A patch's last beat leaves with the group that closes it.
 
 Clocks and resets
 -----------------
@@ -546,6 +564,18 @@ unit is instanced several times, bits are given per instance.
      - ``pd_valid``
      - 3
      - ``finishing``
+   * - ``u_factor_unit`` ``third_partial``, ``third_partial_rem``
+     - 16
+     - data
+     - ``divide_valid``
+     - 1
+     - ``divide_load or divide_advance``
+   * - ``u_factor_unit`` ``pd_third``, ``pd_third_rem``
+     - 24
+     - data
+     - ``pd_valid``
+     - 1
+     - ``divide_done or finishing``
    * - ``step_divider`` (6) ``remainder``, ``quotient``, ``partial``
      - 51
      - data
@@ -569,8 +599,7 @@ unit is instanced several times, bits are given per instance.
      - Qualified by
      - Gates
      - Enable
-   * - ``u_row_planner`` valid and busy flags, ``div_count``, ``third_pending``, ``cmd_seen``,
-       patch and result counts, list pointers, floor valid flags
+   * - ``u_row_planner`` valid and busy flags, ``cmd_seen``, patch and result counts, list pointers, floor valid flags
      -
      - control
      -
@@ -582,8 +611,8 @@ unit is instanced several times, bits are given per instance.
      -
      - 1
      - ``plan_go or rst``
-   * - ``u_row_planner`` ``desc_domain``, ``desc_tag``, ``fn``
-     - 52
+   * - ``u_row_planner`` ``desc_domain``, ``desc_tag``, ``fn``, ``step_third``, ``step_third_rem``
+     - 76
      - data
      - ``plan_valid``, ``ring_valid``
      - 1
@@ -606,18 +635,13 @@ unit is instanced several times, bits are given per instance.
      - ``ring_valid``, the dealer's ``row_valid``
      - 9
      - ``accept``
-   * - ``u_row_planner`` ``fetch_op``, ``fetch_info``, ``ring_op``, ``ring_info``, ``ring_factor``
-     - 45
+   * - ``u_row_planner`` ``fetch_op``, ``fetch_info``, ``ring_op``, ``ring_info``, ``ring_factor``,
+       ``fetch_inner``
+     - 46
      - data
      - ``fetch_valid``, ``ring_valid``
      - 1
      - ``advance``
-   * - ``u_row_planner`` ``div_word``, ``div_rem``
-     - 90
-     - data
-     - ``third_pending``, ``fetch_valid``
-     - 2
-     - ``accept or div_busy``
    * - ``u_row_planner`` ``lo_a``, ``next_a``, ``hi_a``, ``lo_b``, ``next_b``, ``hi_b``
      - 6 x 24
      - data
@@ -628,8 +652,8 @@ unit is instanced several times, bits are given per instance.
      - 26
      - data
      - ``ring_valid``, ``plan_valid``
-     - none
-     -
+     - 1
+     - Ring load condition
    * - ``u_row_planner`` ``plan``
      - 227
      - data

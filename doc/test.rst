@@ -154,11 +154,34 @@ finishes within a few scans.
 Notes on the tess_tb testbench
 ------------------------------
 
+Directed cases
+~~~~~~~~~~~~~~
+
+The ``small`` run begins by filling the patch store. Integer triangles and quads of factors 1 to 3
+are offered on every cycle with ``ds_ready`` low, and the run checks that ``hs_ready`` falls once 256
+records are held and that ``PATCHES_IN`` reads 256. Then ``ds_ready`` rises and the output is compared
+with the model. In every run the checker fails a 257th patch accepted and not retired.
+
+The ``window`` run starts with two cases paced at one ready cycle in three, so that a patch's resends
+queue while the stream of the patch two places before it is still held. The first is an isoline of
+1,248 vertices, a culled quad and a fractional-even quad, the second ten small patches followed by an
+isoline, a triangle and a fractional-even quad. The ``edge`` run starts with a quad, an isoline of
+detail 20, three culled quads and an isoline of detail 13, with ``ds_ready`` high on 70% of cycles, so
+that rows of two isolines four patches apart meet in the point dealer.
+
+The ``workload`` run reports ``first_batch_cycles`` as the worst of 240 single patches, each sent into
+an idle block with ``ds_ready`` high, and prints the cycles of each. They cover every domain and mode
+at factors 1 to 6, 16 and 64, and uneven sets with one-segment edges.
+
+The ``bist`` run checks that the memory-test request acts from the falling edge of ``tck`` in
+Update-DR. The port must be closed by the rising edge that leaves Update-DR, and a test must start
+with ``tck`` stopped after that falling edge.
+
 Test mode at RTL
 ~~~~~~~~~~~~~~~~
 
-The RTL has no scan chains, so the testbench checks test mode through the batch port. At the start of
-its ``small`` run, right after the first core reset, it holds ``test_mode`` high with ``scan_en`` low,
+The RTL has no scan chains, so the testbench checks test mode through the batch port. In its
+``small`` run, right after the core reset that follows the full store, it holds ``test_mode`` high with ``scan_en`` low,
 as in a capture cycle, and sends a factor-1 quad of two vertex beats and a factor-1 triangle with
 ``ds_ready`` held low, then three lone factor-1 triangles. These patches bypass the patch store and
 read no reuse-cache corner, so only the index fields change. Each field is predicted from the
