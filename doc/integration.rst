@@ -3,7 +3,7 @@ Integration notes
 
 The expander is hardened once and placed eight times in the geometry engine, one copy beside each
 hull-shader stage. This page tells you what a copy needs from the engine around it. The ports and
-their behaviour are on the interface page. The layout's figures on this page are from run ``route-9``
+their behaviour are on the interface page. The layout's figures on this page are from run ``route-10``
 and its whole sign-off, and ``make integration-figures`` prints them again from any later layout.
 
 Clocks and resets
@@ -51,7 +51,7 @@ to the registers, a table against the transition at the pin. The figures below a
 at a transition of 20 ps. They leave out the board-side driver, like the rest of the views, so a timing
 run that keeps the driver reports latencies longer by its delay.
 
-.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-9``)
+.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-10``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -61,20 +61,20 @@ run that keeps the driver reports latencies longer by its delay.
      - FF minimum (ps)
      - FF maximum (ps)
    * - ``clk``
-     - 230.4
-     - 267.6
-     - 137.9
-     - 168.2
+     - 190.8
+     - 233.2
+     - 114.1
+     - 150.9
    * - ``pclk``
-     - 78.2
-     - 90.1
+     - 64.0
+     - 72.9
+     - 40.5
      - 49.0
-     - 57.1
    * - ``tck``
-     - 57.4
-     - 67.1
-     - 38.1
-     - 44.7
+     - 82.3
+     - 96.8
+     - 53.8
+     - 62.4
 
 Physical
 --------
@@ -92,7 +92,7 @@ block's origin (the lower-left corner of the abstract). Each bump is a 16 x 16 u
 point, over M9 straps of its own net. The layout flow writes the points to ``bumps.csv`` in its build
 folder.
 
-.. list-table:: Net of each bump by its centre, in um from the block's origin (runs ``route-5`` and ``route-7`` to ``route-9``, equal)
+.. list-table:: Net of each bump by its centre, in um from the block's origin (runs ``route-5`` and ``route-7`` to ``route-10``, equal)
    :header-rows: 1
    :stub-columns: 1
    :widths: 20 16 16 16 16 16
@@ -124,11 +124,11 @@ folder.
 
 The static drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the power of the sustained
 maximum-factor workload, and the drops of the block's grid and of yours add. Sign-off's drop analysis
-ran at the workload window's own power, 40.28 mW (run ``route-9``). A static drop is linear in the load
-currents, so the block's drop at 1.25 times that power (50.35 mW) is 1.25 times the measured drop. The
+ran at the workload window's own power, 39.89 mW (run ``route-10``). A static drop is linear in the load
+currents, so the block's drop at 1.25 times that power (49.86 mW) is 1.25 times the measured drop. The
 rest of the limit is left to your grid, from the supply to each bump.
 
-.. list-table:: Static drop on each rail (run ``route-9``)
+.. list-table:: Static drop on each rail (run ``route-10``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -137,13 +137,13 @@ rest of the limit is left to your grid, from the supply to each bump.
      - Block at 1.25 times that power
      - Left to the engine's grid
    * - VDD
-     - 6.12 mV (0.87%)
-     - 7.65 mV (1.09%)
-     - 13.35 mV (1.91%)
+     - 6.14 mV (0.88%)
+     - 7.68 mV (1.10%)
+     - 13.32 mV (1.90%)
    * - VSS
-     - 6.19 mV (0.88%)
-     - 7.73 mV (1.10%)
-     - 13.26 mV (1.89%)
+     - 6.34 mV (0.91%)
+     - 7.93 mV (1.13%)
+     - 13.07 mV (1.87%)
 
 Power
 -----
@@ -154,7 +154,7 @@ check simulated on the final netlist over that window, and sign-off's extracted 
 figure is an estimate, because the macros have a typical view only and their power is what that view
 states, so the total is an estimate too.
 
-.. list-table:: Power over the workload window (run ``route-9``)
+.. list-table:: Power over the workload window (run ``route-10``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -163,46 +163,45 @@ states, so the total is an estimate too.
      - Eight copies (mW)
      - Share
    * - Clock network (buffers and clock gates)
-     - 7.41
-     - 59.3
-     - 18.4%
+     - 7.19
+     - 57.5
+     - 18.0%
    * - Registers
-     - 12.89
-     - 103.1
-     - 32.0%
+     - 12.81
+     - 102.5
+     - 32.1%
    * - Combinational logic
-     - 8.75
-     - 70.0
-     - 21.7%
+     - 8.74
+     - 69.9
+     - 21.9%
    * - SRAMs (estimate)
-     - 11.22
-     - 89.8
-     - 27.9%
+     - 11.15
+     - 89.2
+     - 28.0%
    * - Total (estimate)
-     - 40.28
-     - 322.2
+     - 39.89
+     - 319.1
      - 100%
 
-The total agrees with sign-off's power figure (40.281 mW) to within 0.001 mW. On the router's own
-extraction in place of sign-off's parasitics it is 40.69 mW, 1.0% more and almost all of it switching
+The total agrees with sign-off's power figure (39.890 mW) to within 0.001 mW. On the router's own
+extraction in place of sign-off's parasitics it is 40.31 mW, 1.1% more and almost all of it switching
 power, because that extraction hands the timer each net's capacitance without the couplings that
 sign-off's extraction keeps.
 
-With the clock running and no patch, a copy draws 18.58 mW (eight copies 149 mW; run ``route-9``). ``make idle-power``
+With the clock running and no patch, a copy draws 18.37 mW (eight copies 147 mW; run ``route-10``). ``make idle-power``
 runs the final netlist through the testbench's register test and reads its switching between 120 and
 490 ns, after the resets, while the block is configured and its registers are read over APB and no
-patch is sent, into the power report at TT with sign-off's parasitics. Registers draw 9.74 mW of it
-and the clock network 6.89 mW, because the control registers and the banks whose enables stayed
+patch is sent, into the power report at TT with sign-off's parasitics. Registers draw 9.73 mW of it
+and the clock network 6.72 mW, because the control registers and the banks whose enables stayed
 multiplexers are clocked on every edge. Bank gates whose enable is low hold their registers' clocks
 still. The SRAMs' 1.03 mW is their leakage alone, since they are not accessed.
 
 Known limits
 ------------
 
-No target covers the rate of small patches. A patch whose factors are all 1 is accepted once every
-6.93 cycles (bench figure ``small_patch_cycles``, sign-off's bench check of run ``route-9``), because
-the factor unit takes six cycles a patch, so a run of such patches holds the hull stage back to that
-rate through ``hs_ready``.
+No target covers the rate of small patches. A stream of triangles whose factors are all 1 is accepted
+once every 5.78 cycles (bench figure ``small_patch_cycles``, sign-off's bench check of run
+``route-10``), so a run of such patches holds the hull stage back to that rate through ``hs_ready``.
 
 Test
 ----

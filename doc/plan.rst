@@ -344,15 +344,15 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its registers, latches, clock gates and macros at 244.4 to 283.4 ps and ``pclk``
-its registers at 111.9 to 121.3 ps (``make clock-report``, run ``route-9``). Balancing them would
+with ``clk`` reaching its registers, latches, clock gates and macros at 219.9 to 264.3 ps and ``pclk``
+its registers at 97.8 to 106.8 ps (``make clock-report``, run ``route-10``). Balancing them would
 put a chain of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with
-it, to save only the hold buffers on paths between the two clocks. Of the 5,919 hold buffers of the
-final layout, 35 pad such paths and 27 of those also pad a path within one clock, so the trees'
-difference costs 8 buffers (``make hold-buffers``, run ``route-9``). Most hold buffers, 4,297, pad scan
-shift paths between neighbouring flip-flops, 193 pad macro inputs and 1,394 other paths within one
-clock. All but one of them are the delay cells HB1xp67 to HB4xp67, which the layout's repair may take
-since run ``route-9``.
+it, to save only the hold buffers on paths between the two clocks. Of the 6,419 hold buffers of the
+final layout, 46 pad such paths and 35 of those also pad a path within one clock, so the trees'
+difference costs 11 buffers (``make hold-buffers``, run ``route-10``). Most hold buffers, 4,650, pad
+scan shift paths between neighbouring flip-flops, 205 pad macro inputs and 1,518 other paths within
+one clock. All but one of them are the delay cells HB1xp67 to HB4xp67, which the layout's repair may
+take since run ``route-9``.
 
 Register classes and clock gates
 --------------------------------
@@ -379,7 +379,7 @@ cell, in place of a multiplexer in front of every bit. A gate drives 32 to 64 fl
 bank is split over several gates that share one enable. Every gate is fed from ``clk`` directly and
 never from another gate. Every gate's test enable is ``scan_en``, so scan shift clocks every
 flip-flop. A control register behind a gate has the reset in its enable (``load or rst``), so that the
-reset reaches it. The netlist has 252 gates. Eighteen of the 20 gates that were there before the banks
+reset reaches it. The netlist has 253 gates. Eighteen of the 20 gates that were there before the banks
 were gated stay as they were: each lane's gate in ``point_lane``, which clocks the lane's valid flags
 and pointers and is open in reset, the patch store's gates of its out and spare tags (8 flip-flops
 each, open in reset), and the gates in the macro wrappers. The patch input's two gates became eight
@@ -434,13 +434,14 @@ A bank keeps its multiplexer when:
 * it has under 32 bits and no other register on its enable
 * it loads every cycle
 
-The stated lead holds on the layout. In run ``route-9`` a bank gate's lead, the mean clock arrival at
-its flip-flops less the arrival at the gate, is 53.4 to 132.9 ps after the clock tree is built (median
-88.5 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
+The stated lead holds on the layout. In run ``route-10`` a bank gate's lead, the mean clock arrival at
+its flip-flops less the arrival at the gate, is 55.2 to 133.2 ps after the clock tree is built (median
+89.5 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
 meets its clock-gating check at SS. The worst of the bank gates, the batch port's second output slice,
-whose enable takes ``ds_ready``, has +57.5 ps after the clock-tree stage and +77.8 ps on the final
-layout; the lanes' gates have +34.3 and +31.0 ps (``make bank-slack``, and the same script on the
-clock-tree stage). In ``route-8`` these were +57.6 and +86.6 ps for the banks and +30.7 and +34.9 ps
+whose enable takes ``ds_ready``, has +53.2 ps after the clock-tree stage and +89.2 ps on the final
+layout; the lanes' gates have +25.4 and +27.7 ps (``make bank-slack``, and the same script on the
+clock-tree stage). In ``route-9`` these were +57.5 and +77.8 ps for the banks and +34.3 and +31.0 ps
+for the lanes, in ``route-8`` these were +57.6 and +86.6 ps for the banks and +30.7 and +34.9 ps
 for the lanes, in ``route-7`` +78.9 and +103.0 ps and +45.3 and +41.2 ps, in ``route-5`` +66.9 and
 +95.1 ps and +30.1 and +43.2 ps.
 
@@ -1027,8 +1028,8 @@ flip-flops on one leaf net of the tree follow each other, which leaves fewer shi
 that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
 flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
 order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
-the reorder adds no latch. In run ``route-9`` it cut the steps between leaf nets from 8,929 to 3,558,
-and 4,297 hold buffers pad shift paths (3,972 in
+the reorder adds no latch. In run ``route-10`` it cut the steps between leaf nets from 9,033 to 4,109,
+and 4,650 hold buffers pad shift paths (4,297 in ``route-9`` with 3,558 steps, 3,972 in
 ``route-8``, where it left 4,504 steps, 3,197 in ``route-7`` with 3,663, 3,292 in ``route-5``, 7,494 on
 the first gated layout without the reorder, 3,640 in release 1.0).
 
@@ -1049,22 +1050,23 @@ The outline is the die, a rectangle of 1.6 to 1, wider than tall, and the abstra
 die's. Utilization is standard-cell area (taps included, fill and decap excluded) over the core area
 less the macros, held at 56%. The macros take 8,730 um\ :sup:`2` (two of 16.72 x 84.0, four of
 16.72 x 42.0 and two of 33.25 x 46.8). The plan's estimate was about 8,000 um\ :sup:`2` of cells
-after the clock tree and repair, a core of about 23,000 um\ :sup:`2`. The netlist with register classes and bank gates
-synthesizes to 12,331 um\ :sup:`2` of cells (13,370 um\ :sup:`2` before, the runs' records give the
-cause). With 1,196 um\ :sup:`2` more for the scan flip-flops, the clock tree, hold buffers, repair and
-taps add 7.7% net of what repair takes back by sizing down to the fractional-drive cells (run record
-``route-9``), so it needs 14,568 / 0.56 + 8,730 = 34,745 um\ :sup:`2` of core. Until ``route-8`` the
+after the clock tree and repair, a core of about 23,000 um\ :sup:`2`. The netlist of release 1.1
+synthesizes to 12,379 um\ :sup:`2` of cells (13,370 um\ :sup:`2` before register classes and bank
+gates, the runs' records give the cause). With 1,195 um\ :sup:`2` more for the scan flip-flops, the
+clock tree, hold buffers, repair and taps add 7.7% net of what repair takes back by sizing down to the
+fractional-drive cells (run record ``route-9``), so it needs 14,620 / 0.56 + 8,730 = 34,837 um\
+:sup:`2` of core. Until ``route-8`` the
 script planned a tenth more and left the taps out.
 
 The floorplan script derives the outline from these figures. The die's height is a whole number of
 0.27 um rows plus a margin of 2.16 um above and below, its width is 1.6 times its height, and the core
 holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
-comes nearest the needed area is 543 for the netlist of run ``route-9`` (548 in ``route-8``, 547 until
-``route-7``, each with the factor of 1.10). The die is 241.488 x 150.930 um (36,448 um\ :sup:`2`),
-within the specification's die area of 39,102 um\ :sup:`2`, around a core of 237.168 x 146.610 um
-(4,392 sites by 543 rows, 34,771 um\ :sup:`2`). The final layout of run ``route-9`` holds 14,427 um\
-:sup:`2` of cells without taps and 14,574 um\ :sup:`2` with them, against the estimate of 14,568, and
-stands at 55.96% (``route-8``: 14,967 um\ :sup:`2` and 56.66%). The gap between the two index buffers
+comes nearest the needed area is 544 for the netlist of run ``route-10`` (543 in ``route-9``, 548 in
+``route-8`` and 547 until ``route-7``, the last two with the factor of 1.10). The die is 241.920 x
+151.200 um (36,578 um\ :sup:`2`), within the specification's die area of 39,102 um\ :sup:`2`, around a
+core of 237.600 x 146.880 um (4,400 sites by 544 rows, 34,899 um\ :sup:`2`). The final layout of run
+``route-10`` holds 14,489 um\ :sup:`2` of cells without taps and 14,635 um\ :sup:`2` with them,
+against the estimate of 14,620, and stands at 55.93% (``route-9``: 14,427 um\ :sup:`2` and 55.96%). The gap between the two index buffers
 on the east edge is 50.16 um (54.72 um in the larger die of release 1.0), and global placement holds
 the cells in it to half density (run record ``floorplan-3``).
 
@@ -1088,12 +1090,15 @@ so their lanes are 12 um deep and reach 12 um round the corners into the middle 
 ``route-7``, where the north buffer's lower corner still left global routing one track short). The index buffers'
 pin edges and inner edges also lie on the global router's 0.57 um grid, because a gcell that a macro
 edge cuts loses the tracks of its blocked part. A macro's origin also snaps to the 0.048 um M4 grid,
-so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 1.65 um below its upper
-edge (run ``route-9``). Global routing holds back a quarter of each layer's tracks for detailed routing, but only a
+so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 1.92 um below its upper
+edge (run ``route-10``). Global routing holds back a quarter of each layer's tracks for detailed routing, but only a
 twentieth of M4, since a bank's pins take every M4 track in front of it, and a tenth of M6, on which
 the wires into the index buffers' first pins come in (run record ``route-8``: with one more row the
 buffers stand 0.57 um further east, and a quarter of M6 left the north buffer's corner one track
 short again).
+In ``route-10`` the north buffer's lower corner is one track short once more, on M3 in the column
+beside it, at the first and at the incremental route, and detailed routing fills it without a marker.
+Holding back a fifth of M3 did not clear it (run record ``route-10``).
 
 Power runs on M1 and M2 rails, M5 and M6 straps, a mesh on M7, and M8 and M9 straps for power alone.
 The M7 pairs repeat every 10.8 um, so one would fall in every lane in front of the index buffers. They

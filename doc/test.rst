@@ -24,12 +24,12 @@ Every clock gate takes ``clk`` directly and has ``scan_en`` as its test enable, 
 every flip-flop. In capture ``scan_en`` is low and each gate passes the clock only when its functional
 enable is high, so the patterns also test the gates' enables.
 
-The final layout of run ``route-9`` has 16,408 scan flip-flops and four lockup latches. Lengths count
+The final layout of run ``route-10`` has 16,397 scan flip-flops and five lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
 clock is low. Stitching puts a latch wherever a chain changes clock or steps more than 60 um, and the
 reorder by clock leaf after the tree keeps each chain's latches and ends (the plan, section Scan).
 
-.. list-table:: Chains of run ``route-9`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
+.. list-table:: Chains of run ``route-10`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -38,18 +38,19 @@ reorder by clock leaf after the tree keeps each chain's latches and ends (the pl
      - Lockup latches, after flip-flop
    * - 0
      - 683
-     - 67 (the step from the APB registers into the ``clk`` registers of the patch store)
-   * - 16
-     - 684
-     - 676 (between the patch store's spare data and the row planner)
+     - 67 (the step from the APB registers into the ``clk`` registers of the patch input) and 175
+       (between the core registers and the batch port's output)
    * - 17
-     - 684
-     - 281 and 302 (between the row planner and the patch store's output, and between the patch
-       input and the row planner)
-   * - 3, 6, 9, 12, 15, 18, 21
+     - 683
+     - 311 (between the row planner and the patch store's spare data)
+   * - 18
+     - 683
+     - 22 and 170 (between the patch store's output and the row planner, and between the batch port's
+       output and the index packer)
+   * - 1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13, 15, 16, 20, 21, 22
      - 683
      - None
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 19, 20, 22, 23
+   * - 4, 9, 14, 19, 23
      - 684
      - None
 
@@ -137,7 +138,7 @@ falling edge in Update-DR of ``BIST_START``, to the done flag of the memory-test
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-9``, ``make bist-tap``)
+.. list-table:: Memory test from the request to done (run ``route-10``, ``make bist-tap``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -145,11 +146,11 @@ finishes within a few scans.
      - Cycles
      - Time
    * - ``clk``
-     - 5,139
-     - 4.57 us at 1.125 GHz
+     - 5,116
+     - 4.55 us at 1.125 GHz
    * - ``tck``
-     - 115
-     - 4.6 us at 25 MHz
+     - 114
+     - 4.56 us at 25 MHz
 
 Notes on the tess_tb testbench
 ------------------------------
@@ -257,7 +258,9 @@ Mutant survivors
 
 The RTL with register classes and bank gates brings a new mutant draw. In run ``route-5`` the check
 caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the control draw; in ``route-9`` 28
-of 30 (survivor 0 set aside, see below) and 17 of 20, with the same survivors otherwise. ``make proofs``
+of 30 (survivor 0 set aside, see below) and 17 of 20, and in ``route-10`` 27 of 30 and 17 of 20. The
+mends of ``route-10`` shift the draw's numbering, so survivors 107 and 109 below are numbered 106 and
+108 in ``route-10``'s draw, with the same mutations. ``make proofs``
 builds a formal miter of each survivor's module against the mutant and against an unchanged copy
 (``tests/proofs``, whose README gives each mutation and its argument). Every mutant differs from the
 RTL at its own module's outputs within a few cycles, and every copy matches to its bounded depth, so no
@@ -273,9 +276,9 @@ survivor is equivalent at its module.
    * - 0
      - row planner ``ring_load`` without ``fetch_valid``
      - Argued not to reach the pins: the extra loads change ring and plan registers only while nothing
-       is valid, and every accept reloads them. No proof at the top level. In run ``route-9`` sign-off
+       is valid, and every accept reloads them. No proof at the top level. Only in run ``route-9`` did sign-off
        set it aside by its own rule (all it changes is a RAM's pins while idle or reads that no output
-       uses), which is not a proof; in earlier runs that analysis left it a survivor.
+       uses), which is not a proof; in the other runs that analysis left it a survivor.
    * - 8
      - vertex packer ``mid`` stuck at 0
      - Argued not to reach the pins: the extra ``start`` finds its slot busy and rewrites the slot's
@@ -297,8 +300,7 @@ survivor is equivalent at its module.
      - Two patches of different sizes with ``ds_ready`` low, then a read of snapshot 5, would catch
        it. Listed in ``tb/pending``.
 
-The testbench is locked for this release, so the three runs that would catch 16, 107 and 109 are
-left to a later release.
+The runs that would catch 16, 107 and 109 have not been written, and ``tb/pending`` lists the three.
 
 Window floor caught by a directed test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -166,3 +166,12 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 0
      - 0
      - 12,331
+   * - ``route-10``
+     - GDS, the release's defect mends, whole sign-off (SIGNOFF PASS, 28 passed)
+     - 87,507
+     - +26.4
+     - 0
+     - +11.2
+     - 1 edge, 1 track
+     - 0
+     - 12,379

@@ -13,45 +13,44 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `route-9`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=0-7 THREADS=8
-DFT_CPUS=8-11` on a clean checkout of commit dd1d512 with an empty build folder (run record
-`runs/route-9.rst`): it rebuilt the block from synthesis to GDS, wrote the hand-off views and passed
-`make dft`; its sign-off, ended by the machine's memory limit when a CI run was started beside it, was
-run again alone on the same build and gave SIGNOFF PASS with 28 checks passed. Later commits change
-only comments, documents and the area-breakdown script. The bench figures are from the sign-off's
-bench check. Paths through the SRAMs are estimates, because the macros have typical timing views only.
+Figures come from run `route-10`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=0-7 THREADS=8
+DFT_CPUS=8-11` on a clean checkout of commit 8295457 with an empty build folder (run record
+`runs/route-10.rst`). It rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
+`make dft` and gave SIGNOFF PASS with 28 checks passed. Later commits change only documents and the
+recorded figures. The bench figures are from the sign-off's bench check. Paths through the SRAMs are
+estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +24.9 ps worst slack, all four modes | sign-off `slack` |
-| Hold at FF | 8 ps uncertainty | +8.8 ps worst slack, all four modes | sign-off `slack` |
+| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +26.4 ps worst slack, all four modes | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +11.2 ps worst slack, all four modes | sign-off `slack` |
 | APB and TCK | 200 MHz and 25 MHz, asynchronous | met, crossings bounded by one core period | sign-off `slack`, `crossings` |
 | Port budgets | patch 355 ps, batch 445 ps, APB 45%, TAP and scan 40% | met | sign-off `slack` |
-| Clock-gate enables | met at SS | worst bank gate +77.8 ps, lanes' gates +31.0 ps | sign-off `slack`, `make bank-slack` |
+| Clock-gate enables | met at SS | worst bank gate +89.2 ps, lanes' gates +27.7 ps | sign-off `slack`, `make bank-slack` |
 | Slew, capacitance, fanout | Liberty limits, 60 ps at every output | met | sign-off `electrical` |
-| First batch after acceptance | at most 24 cycles | 18 cycles | bench `workload` |
+| First batch after acceptance | at most 24 cycles | 24 cycles, the worst of 240 single patches of every domain and mode sent into an idle block | bench `workload` |
 | Quad, integer, factor 16, generation | 37 cycles | 37 cycles | bench `workload` |
 | Quad, integer, factor 16, output | about 48 cycles | 48 cycles | bench `workload` |
-| Size | about 50,000 instances | 86,233 cells synthesized, 100,096 placed without taps and fill | synthesis, `make check-implementation` |
-| Standard-cell area (release 1.1) | at most 14,500 um² | 14,427 um², 8.5% less than 15,774 um² in `route-4`; met | sign-off `cell_area_um2`, `make area-breakdown` |
-| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 40.28 mW (55.18 mW in `route-4`) | sign-off `power` |
-| Idle power, clock running and no patch (release 1.1) | measured | 18.58 mW | `make idle-power` |
-| Vt mix | SLVT at most 32% of cells | 13.3% | `make check-implementation` |
-| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 241.488 x 150.930 um (1.6000:1, 36,448 um²), 55.96% with taps | `make check-implementation`, sign-off `goals` |
+| Size | about 50,000 instances | 87,507 cells synthesized, 101,703 placed without taps and fill | synthesis, `make check-implementation` |
+| Standard-cell area (release 1.1) | at most 14,500 um² | 14,489 um², 8.1% less than 15,774 um² in `route-4`; met | sign-off `cell_area_um2`, `make area-breakdown` |
+| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 39.89 mW (55.18 mW in `route-4`) | sign-off `power` |
+| Idle power, clock running and no patch (release 1.1) | measured | 18.37 mW | `make idle-power` |
+| Vt mix | SLVT at most 32% of cells | 12.2% | `make check-implementation` |
+| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 241.920 x 151.200 um (1.6000:1, 36,578 um²), 55.93% with taps | `make check-implementation`, sign-off `goals` |
 | Pin sides and macros | patch west, batch east, APB, TAP and scan south | as planned, macros R0 or MY | `make check-implementation` |
 | Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/route-9.rst |
-| Scan | 24 chains within one flop | 683 to 684 flip-flops, 4 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
+| Global route | no overflow | missed: one gcell edge one track over at the first and at the incremental route (M3, the north index buffer's lower corner); no router marker after detailed routing | `make grt`, runs/route-10.rst |
+| Scan | 24 chains within one flop | 683 to 684 flip-flops, 5 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
-| BIST through the TAP on the final netlist | March, all eight macros | passes in 5,139 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
+| BIST through the TAP on the final netlist | March, all eight macros | passes in 5,116 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Final netlist against the RTL | equal | 16,486 of 16,489 registers' next states proved, 3 rest on 64 random runs of 20,000 cycles; index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
+| Final netlist against the RTL | equal | 51,128 of 51,131 compare points proved, 3 rest on its random runs of 20,000 cycles; index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
 | RTL from drawn and all-ones start states | bench passes | 48 of 48 runs pass, a register left without its reset fails | `make bench-starts`, `make bench-starts-bad` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.87%, VSS 0.88% at 40.3 mW (TT, sustained maximum-factor section); 1.10% at 1.25 times that power | sign-off `ir` |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.88%, VSS 0.91% at 39.9 mW (TT, sustained maximum-factor section); 1.13% at 1.25 times that power | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
 | Hand-off views | read back by the integrating level | pass at SS and FF | `make handoff-check`, `make check-abstract` |
-| Hold buffers (release 1.1) | counted by cause | 5,919 (372.9 um², delay cells HB1xp67 to HB4xp67): 193 at macro inputs, 35 between `clk` and `pclk`, 4,297 on shift paths, 1,394 other | `make hold-buffers` |
-| Clock trees | no target set | `clk` 244.4 to 283.4 ps, skew 38.9 ps; `pclk` 111.9 to 121.3 ps | `make clock-report` |
+| Hold buffers (release 1.1) | counted by cause | 6,419 (405.2 um²): 205 at macro inputs, 46 between `clk` and `pclk`, 4,650 on shift paths, 1,518 other | `make hold-buffers` |
+| Clock trees | no target set | `clk` 219.9 to 264.3 ps, skew 44.4 ps; `pclk` 97.8 to 106.8 ps | `make clock-report` |
 
 ## Status
 
@@ -62,7 +61,7 @@ signoff/tess_expander.toml --release` on the same build (SIGNOFF PASS with the s
 
 Release 1.1 recovers area and power. Control registers keep their synchronous reset, data registers
 whose readers a reset register qualifies have none, and banks that load under one enable take their
-clock from gates of 32 to 64 flip-flops, 252 clock gates in all against 20 before (the plan, section
+clock from gates of 32 to 64 flip-flops, 253 clock gates in all against 20 before (the plan, section
 Register classes and clock gates). The scan chains are reordered within themselves by clock leaf once
 the tree is built, and the die is derived again from the smaller netlist. The run records
 `breakdown-1`, `floorplan-3`, `gating-1`, `route-5` to `route-9` give the breakdown of `route-4`, the
@@ -86,46 +85,64 @@ AOI21xp5, the HB1xp67 to HB4xp67 delay cells and the like), which the flow had b
 beyond its margins on area: logic fell by 335 um² and the hold buffers by 187 um² against `route-8`,
 with no router marker. The final cells then fell short of the floorplan's planned growth, and commit
 dd1d512 derives the die from a factor measured on that layout, taps included: 543 rows, 55.96%. The
-run record gives the nine trials. `runs/signoff.csv` holds `route-9`'s figures.
+run record gives the nine trials.
+
+Six defects were then found on `route-9`'s RTL and mended, each with a bench run (for the log check a bad input) that fails
+before its mend and passes after it (run record `route-10`). `hs_ready` now falls once 256 records are held
+between acceptance and retirement, where 258 were taken before. Resends carry a two-bit patch number,
+so a later patch's resends no longer enter a held patch's vertex stream, and step tables are named
+by a sequence of patches with rows, so an isoline no longer takes the step of one four patches before
+it across culled records. The TAP raises the memory-test request and loads its instruction on the
+falling edge of `tck` in Update-DR and Update-IR, so a request stands when `tck` stops there. A
+triangle's inner rings take their third from the factor unit with the descriptor, and a last vertex
+beat leaves with its closing group, so the worst first batch over 240 single patches falls from 29
+to 24 cycles. The flow's log check stops on one unconstrained endpoint or one port without a budget,
+as on many. `route-10` took the mends through a new layout and a whole sign-off: SIGNOFF PASS, 28
+checks passed, `make dft` passed, with the area target met by 11 um² and one global-route edge one
+track over. `runs/signoff.csv` holds `route-10`'s figures.
 
 Release 1.1 is not declared, and no release run was made. The release bars admit nothing open, and
-`tb/pending` lists mutant survivors 16, 107 and 109, each of which needs a bench run that the locked
-bench lacks (see Open). A release run would also take a second whole run from the commit that holds
-`route-9`'s figures.
+`tb/pending` lists mutant survivors 16, 107 and 109 (see Open), which need bench runs that have not
+been written. A release run would also take a second whole run from the commit that holds
+`route-10`'s figures.
 
-Closed: release 1.0 and its release run, SIGNOFF PASS at release 1.1's RTL (`route-9`), the area and
-power targets of release 1.1 and the idle power (`route-9`), global routing without overflow at the
-smaller die and the die derived at 56% with the taps counted (`route-9`), the RTL with register
-classes and bank gates, the bench from drawn and all-ones start states, coverage and the mutant
-thresholds, the layout to GDS in every mode at both corners, production test
-on the final netlist (scan shift through all 24 chains, memory test through the TAP, four-state
-reset, capture of a macro's write data), the hand-off views and their read-back, and the
-implementation figures in the table above.
+Closed: release 1.0 and its release run, SIGNOFF PASS at release 1.1's RTL with the six mends
+(`route-10`), the area and power targets of release 1.1 and the idle power (`route-10`), the first
+batch within 24 cycles for every patch measured, the die derived at 56% with the taps counted, the
+RTL with register classes and bank gates, the bench from drawn and all-ones start states, coverage and
+the mutant thresholds, the layout to GDS in every mode at both corners, production test on the final
+netlist (scan shift through all 24 chains, memory test through the TAP, four-state reset, capture of a
+macro's write data), the hand-off views and their read-back, and the implementation figures in the
+table above.
 
 Open:
 
 - Release 1.1. Not declared: `tb/pending` holds mutant survivors 16, 107 and 109, which the release
   bars do not admit, and no release run was made.
-- Sign-off's `rtl` check proves 16,486 of the 16,489 registers' next states; three (bit 8 of one
-  divider's partial remainder, `pd_sa[7]` and `pd_sb[77]` of the factor unit) rest on its 64 random
-  runs of 20,000 cycles.
-- Setup slack at SS is +24.9 ps against +40.1 ps in `route-8`, since the layout now spends slack on
-  area; the worst path runs into an index buffer's address, whose timing view is typical only.
-- Mutants. The check passes with 28 of 30 mutants caught in the whole draw and 17 of 20 in the
+- Global route. `route-10` leaves one gcell edge one track over the capacity kept for detailed
+  routing, at the first and at the incremental route, on M3 in the column at the north index
+  buffer's lower corner, where the shared write bus runs along the buffers' pin edges. The router
+  reports free tracks there and detailed routing left no marker, but the target of no overflow is
+  missed. Holding back a fifth of M3 instead of a quarter made it two edges and one (run record).
+- First batch. The worst patch measured takes exactly 24 cycles, so the goal has no margin: its
+  eighth vertex lies in its sixth row, and each row takes a cycle in the planner.
+- Sign-off's `rtl` check proves 51,128 of its 51,131 compare points; three (`pd_sa[102]`,
+  `pd_sb[102]` and `pd_sb[126]` of the factor unit) rest on its random runs of 20,000 cycles.
+- Mutants. The check passes with 27 of 30 mutants caught in the whole draw and 17 of 20 in the
   control draw. Every survivor differs from the RTL at its own module's outputs (`make proofs`,
-  tests/proofs). Survivors 16, 107 and 109 would be caught by bench runs that the locked bench
-  lacks, and `tb/pending` lists them. Survivors 8 and 98 are argued not to reach the block's pins,
-  with no proof at the top level. Mutant 0, a survivor until `route-8`, was set aside in `route-9` by
-  sign-off's own rule (it changes only a RAM's idle pins or reads that no output uses), which is no
-  proof either.
+  tests/proofs, not run as a whole on `route-10`'s RTL; see the run record). Survivors 16, 107 and 109
+  (the last two numbered 106 and 108 in `route-10`'s draw, the same mutations) would be caught by bench runs that
+  have not been written, and `tb/pending` lists them. Survivors 0, 8 and 98 are argued not to reach
+  the block's pins, with no proof at the top level. Mutant 0 was set aside by sign-off's own rule in
+  `route-9` only.
 - Start states. The bench compares port values only in valid beats, so it cannot catch a register
   wrongly put in the data class when only its port values outside those beats change. A probe that
   removed the reset of the index buffer's `e_slot` was not caught. The data class of each register
   rests on reading the RTL.
-- Size. The netlist is 86,233 cells against the estimate of 50,000 (within sign-off's ceiling of
+- Size. The netlist is 87,507 cells against the estimate of 50,000 (within sign-off's ceiling of
   150,000). The run records `trial-1` and `breakdown-1` give the breakdown.
-- Factor-1 patches are accepted once every 6.93 cycles (bench figure `small_patch_cycles`), because
-  the factor unit takes six cycles a patch. No target of the specification is set on this rate.
+- A stream of factor-1 triangles is accepted once every 5.78 cycles (bench figure
+  `small_patch_cycles`). No target of the specification is set on this rate.
 - Test mode at RTL. A unit testbench (`make wrapper-test`) checks the test-mode read data of each
   wrapper module on its own against the interface table, and the top-level bench checks the two index
   buffers' pattern through the ports. How the top level connects the inputs of the store and
@@ -154,7 +171,8 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the unit testbench of the macro wrappers, sign-off's lock,
+It runs the log check on its one-miss excerpts (`make log-check-bad`), the reference model's tests,
+the unit testbench of the macro wrappers, sign-off's lock,
 design and bench checks (with coverage and mutants), the bench from drawn and all-ones start states
 (`make bench-starts` and its bad input), synthesis through global placement with its own
 checks, the equivalence of the placed netlist with the RTL, the index-slice check on the placed
@@ -165,8 +183,8 @@ memory than a machine of 47 GB has.
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
 the hand-off views (`make handoff`: LEF, Liberty and SPEF by corner, netlist, SDC by mode), runs the
 production-test and implementation checks on the final netlist (`make dft`) and then the whole sign-off
-(one and a half to two and a half hours, up to 38 GB; `route-9` took about 75 minutes). Run nothing
-large beside it: a CI run started beside `route-9`'s first sign-off had it ended by the memory limit. Set `CPUS` and `THREADS` to pin the layout's cores. A layout
+(one and a half to two and a half hours, up to 38 GB; `route-10` took about 90 minutes with `make dft`). Run nothing
+large beside it: a CI run started beside one of `route-9`'s sign-offs had it ended by the memory limit. Set `CPUS` and `THREADS` to pin the layout's cores. A layout
 repeats exactly, and every run above used `THREADS=8`.
 
 On a finished layout, `make handoff-check` reads the hand-off views back as the integrating level does,
