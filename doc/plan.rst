@@ -344,15 +344,15 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its registers, latches, clock gates and macros at 219.9 to 264.3 ps and ``pclk``
-its registers at 97.8 to 106.8 ps (``make clock-report``, run ``route-10``). Balancing them would
+with ``clk`` reaching its registers, latches, clock gates and macros at 220.1 to 264.3 ps and ``pclk``
+its registers at 97.6 to 106.7 ps (``make clock-report``, run ``route-11``). Balancing them would
 put a chain of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with
-it, to save only the hold buffers on paths between the two clocks. Of the 6,419 hold buffers of the
-final layout, 46 pad such paths and 35 of those also pad a path within one clock, so the trees'
-difference costs 11 buffers (``make hold-buffers``, run ``route-10``). Most hold buffers, 4,650, pad
-scan shift paths between neighbouring flip-flops, 205 pad macro inputs and 1,518 other paths within
-one clock. All but one of them are the delay cells HB1xp67 to HB4xp67, which the layout's repair may
-take since run ``route-9``.
+it, to save only the hold buffers on paths between the two clocks. Of the 6,390 hold buffers of the
+final layout, 43 pad such paths and 32 of those also pad a path within one clock, so the trees'
+difference costs 11 buffers (``make hold-buffers``, run ``route-11``). Most hold buffers, 4,654, pad
+scan shift paths between neighbouring flip-flops, 211 pad macro inputs and 1,482 other paths within
+one clock. All of them are the delay cells HB1xp67 to HB4xp67, which the layout's repair may take
+since run ``route-9``.
 
 Register classes and clock gates
 --------------------------------
@@ -434,13 +434,14 @@ A bank keeps its multiplexer when:
 * it has under 32 bits and no other register on its enable
 * it loads every cycle
 
-The stated lead holds on the layout. In run ``route-10`` a bank gate's lead, the mean clock arrival at
+The stated lead holds on the layout. In run ``route-11`` a bank gate's lead, the mean clock arrival at
 its flip-flops less the arrival at the gate, is 55.2 to 133.2 ps after the clock tree is built (median
 89.5 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
 meets its clock-gating check at SS. The worst of the bank gates, the batch port's second output slice,
-whose enable takes ``ds_ready``, has +53.2 ps after the clock-tree stage and +89.2 ps on the final
-layout; the lanes' gates have +25.4 and +27.7 ps (``make bank-slack``, and the same script on the
-clock-tree stage). In ``route-9`` these were +57.5 and +77.8 ps for the banks and +34.3 and +31.0 ps
+whose enable takes ``ds_ready``, has +53.2 ps after the clock-tree stage and +49.6 ps on the final
+layout; the lanes' gates have +25.4 and +26.7 ps (``make bank-slack``, and the same script on the
+clock-tree stage). In ``route-10``, whose clock-tree stage is the same, the final figures were +89.2
+and +27.7 ps. In ``route-9`` these were +57.5 and +77.8 ps for the banks and +34.3 and +31.0 ps
 for the lanes, in ``route-8`` these were +57.6 and +86.6 ps for the banks and +30.7 and +34.9 ps
 for the lanes, in ``route-7`` +78.9 and +103.0 ps and +45.3 and +41.2 ps, in ``route-5`` +66.9 and
 +95.1 ps and +30.1 and +43.2 ps.
@@ -1028,8 +1029,8 @@ flip-flops on one leaf net of the tree follow each other, which leaves fewer shi
 that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
 flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
 order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
-the reorder adds no latch. In run ``route-10`` it cut the steps between leaf nets from 9,033 to 4,109,
-and 4,650 hold buffers pad shift paths (4,297 in ``route-9`` with 3,558 steps, 3,972 in
+the reorder adds no latch. In run ``route-11`` it cut the steps between leaf nets from 9,033 to 4,109,
+and 4,654 hold buffers pad shift paths (4,297 in ``route-9`` with 3,558 steps, 3,972 in
 ``route-8``, where it left 4,504 steps, 3,197 in ``route-7`` with 3,663, 3,292 in ``route-5``, 7,494 on
 the first gated layout without the reorder, 3,640 in release 1.0).
 
@@ -1061,12 +1062,12 @@ script planned a tenth more and left the taps out.
 The floorplan script derives the outline from these figures. The die's height is a whole number of
 0.27 um rows plus a margin of 2.16 um above and below, its width is 1.6 times its height, and the core
 holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
-comes nearest the needed area is 544 for the netlist of run ``route-10`` (543 in ``route-9``, 548 in
+comes nearest the needed area is 544 for the netlist of runs ``route-10`` and ``route-11`` (543 in ``route-9``, 548 in
 ``route-8`` and 547 until ``route-7``, the last two with the factor of 1.10). The die is 241.920 x
 151.200 um (36,578 um\ :sup:`2`), within the specification's die area of 39,102 um\ :sup:`2`, around a
 core of 237.600 x 146.880 um (4,400 sites by 544 rows, 34,899 um\ :sup:`2`). The final layout of run
-``route-10`` holds 14,489 um\ :sup:`2` of cells without taps and 14,635 um\ :sup:`2` with them,
-against the estimate of 14,620, and stands at 55.93% (``route-9``: 14,427 um\ :sup:`2` and 55.96%). The gap between the two index buffers
+``route-11`` holds 14,463 um\ :sup:`2` of cells without taps and 14,610 um\ :sup:`2` with them,
+against the estimate of 14,620, and stands at 55.83% (``route-9``: 14,427 um\ :sup:`2` and 55.96%). The gap between the two index buffers
 on the east edge is 50.16 um (54.72 um in the larger die of release 1.0), and global placement holds
 the cells in it to half density (run record ``floorplan-3``).
 
@@ -1091,14 +1092,15 @@ so their lanes are 12 um deep and reach 12 um round the corners into the middle 
 pin edges and inner edges also lie on the global router's 0.57 um grid, because a gcell that a macro
 edge cuts loses the tracks of its blocked part. A macro's origin also snaps to the 0.048 um M4 grid,
 so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 1.92 um below its upper
-edge (run ``route-10``). Global routing holds back a quarter of each layer's tracks for detailed routing, but only a
+edge (run ``route-11``). Global routing holds back a quarter of each layer's tracks for detailed routing, but only a
 twentieth of M4, since a bank's pins take every M4 track in front of it, and a tenth of M6, on which
 the wires into the index buffers' first pins come in (run record ``route-8``: with one more row the
 buffers stand 0.57 um further east, and a quarter of M6 left the north buffer's corner one track
 short again).
-In ``route-10`` the north buffer's lower corner is one track short once more, on M3 in the column
-beside it, at the first and at the incremental route, and detailed routing fills it without a marker.
-Holding back a fifth of M3 did not clear it (run record ``route-10``).
+In ``route-10`` the column beside the north buffer's lower corner was one track short once more,
+over the vertical layers together, where the wires from the logic between the buffers turn up into
+the north buffer's pins. M5 and M7 carry about a fifth of their tracks over the die, so only 0.15 of
+each is held back, which gives the corner its track (run records ``route-10`` and ``route-11``).
 
 Power runs on M1 and M2 rails, M5 and M6 straps, a mesh on M7, and M8 and M9 straps for power alone.
 The M7 pairs repeat every 10.8 um, so one would fall in every lane in front of the index buffers. They

@@ -24,12 +24,12 @@ Every clock gate takes ``clk`` directly and has ``scan_en`` as its test enable, 
 every flip-flop. In capture ``scan_en`` is low and each gate passes the clock only when its functional
 enable is high, so the patterns also test the gates' enables.
 
-The final layout of run ``route-10`` has 16,397 scan flip-flops and five lockup latches. Lengths count
+The final layout of run ``route-11`` has 16,397 scan flip-flops and five lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
 clock is low. Stitching puts a latch wherever a chain changes clock or steps more than 60 um, and the
 reorder by clock leaf after the tree keeps each chain's latches and ends (the plan, section Scan).
 
-.. list-table:: Chains of run ``route-10`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
+.. list-table:: Chains of run ``route-11`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -138,7 +138,7 @@ falling edge in Update-DR of ``BIST_START``, to the done flag of the memory-test
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-10``, ``make bist-tap``)
+.. list-table:: Memory test from the request to done (run ``route-11``, ``make bist-tap``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -258,9 +258,9 @@ Mutant survivors
 
 The RTL with register classes and bank gates brings a new mutant draw. In run ``route-5`` the check
 caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the control draw; in ``route-9`` 28
-of 30 (survivor 0 set aside, see below) and 17 of 20, and in ``route-10`` 27 of 30 and 17 of 20. The
-mends of ``route-10`` shift the draw's numbering, so survivors 107 and 109 below are numbered 106 and
-108 in ``route-10``'s draw, with the same mutations. ``make proofs``
+of 30 (survivor 0 set aside, see below) and 17 of 20, and in ``route-10`` and ``route-11`` 27 of 30 and 17 of
+20. The mends of ``route-10`` shift the draw's numbering, so survivors 107 and 109 below are numbered 106 and
+108 in the draw of ``route-10`` and ``route-11``, with the same mutations. ``make proofs``
 builds a formal miter of each survivor's module against the mutant and against an unchanged copy
 (``tests/proofs``, whose README gives each mutation and its argument). Every mutant differs from the
 RTL at its own module's outputs within a few cycles, and every copy matches to its bounded depth, so no

@@ -169,8 +169,7 @@ One trial ran the global route and the stages after it again from this run's clo
 8 threads, with a fifth of M3 held back instead of a quarter. It left two edges over at the first
 route and one at the incremental route, at the same corner and one gcell east of it, so the router
 spent the extra tracks and the corner stayed one track short. The setting was not kept. The miss is
-listed as open. A fix would have to move demand away from the corner (the pin keep-out's reach or the
-bus's track) and was not tried in this run.
+listed as open in this run's record and taken up in ``route-11``.
 
 Not checked
 -----------
@@ -184,5 +183,7 @@ numbers the index packer's and the dealer's survivors 106 and 108, where ``route
 ``fetch_valid``), which sign-off set aside in ``route-9`` by its own rule, counts as a survivor again,
 so the whole draw catches 27 of 30 against 28 of 30.
 
-CI (``.ci/run`` with an empty HOME) ran on a clean checkout of commit 495c2d0, which holds this
-run's recorded figures; see the README for its result.
+CI (``.ci/run`` with an empty HOME) passed on a clean checkout of commit 495c2d0, which holds this
+run's recorded figures, in about 21 minutes.
+
+The global-route miss is mended in run ``route-11``.

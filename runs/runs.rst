@@ -175,3 +175,12 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 1 edge, 1 track
      - 0
      - 12,379
+   * - ``route-11``
+     - GDS, 0.15 of M5 and M7 held back at global routing, whole sign-off (SIGNOFF PASS, 28 passed)
+     - 87,507
+     - +29.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 12,379

@@ -13,44 +13,44 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `route-10`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=0-7 THREADS=8
-DFT_CPUS=8-11` on a clean checkout of commit 8295457 with an empty build folder (run record
-`runs/route-10.rst`). It rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
+Figures come from run `route-11`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=4-11 THREADS=8
+DFT_CPUS=12-14` on a clean checkout of commit f2c65ad with an empty build folder (run record
+`runs/route-11.rst`). It rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
 `make dft` and gave SIGNOFF PASS with 28 checks passed. Later commits change only documents and the
 recorded figures. The bench figures are from the sign-off's bench check. Paths through the SRAMs are
 estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +26.4 ps worst slack, all four modes | sign-off `slack` |
-| Hold at FF | 8 ps uncertainty | +11.2 ps worst slack, all four modes | sign-off `slack` |
+| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +29.1 ps worst slack, all four modes | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +10.8 ps worst slack, all four modes | sign-off `slack` |
 | APB and TCK | 200 MHz and 25 MHz, asynchronous | met, crossings bounded by one core period | sign-off `slack`, `crossings` |
 | Port budgets | patch 355 ps, batch 445 ps, APB 45%, TAP and scan 40% | met | sign-off `slack` |
-| Clock-gate enables | met at SS | worst bank gate +89.2 ps, lanes' gates +27.7 ps | sign-off `slack`, `make bank-slack` |
+| Clock-gate enables | met at SS | worst bank gate +49.6 ps, lanes' gates +26.7 ps | sign-off `slack`, `make bank-slack` |
 | Slew, capacitance, fanout | Liberty limits, 60 ps at every output | met | sign-off `electrical` |
 | First batch after acceptance | at most 24 cycles | 24 cycles, the worst of 240 single patches of every domain and mode sent into an idle block | bench `workload` |
 | Quad, integer, factor 16, generation | 37 cycles | 37 cycles | bench `workload` |
 | Quad, integer, factor 16, output | about 48 cycles | 48 cycles | bench `workload` |
-| Size | about 50,000 instances | 87,507 cells synthesized, 101,703 placed without taps and fill | synthesis, `make check-implementation` |
-| Standard-cell area (release 1.1) | at most 14,500 um² | 14,489 um², 8.1% less than 15,774 um² in `route-4`; met | sign-off `cell_area_um2`, `make area-breakdown` |
-| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 39.89 mW (55.18 mW in `route-4`) | sign-off `power` |
-| Idle power, clock running and no patch (release 1.1) | measured | 18.37 mW | `make idle-power` |
-| Vt mix | SLVT at most 32% of cells | 12.2% | `make check-implementation` |
-| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 241.920 x 151.200 um (1.6000:1, 36,578 um²), 55.93% with taps | `make check-implementation`, sign-off `goals` |
+| Size | about 50,000 instances | 87,507 cells synthesized, 101,674 placed without taps and fill | synthesis, `make check-implementation` |
+| Standard-cell area (release 1.1) | at most 14,500 um² | 14,463 um², 8.3% less than 15,774 um² in `route-4`; met | sign-off `cell_area_um2`, `make area-breakdown` |
+| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 39.83 mW (55.18 mW in `route-4`) | sign-off `power` |
+| Idle power, clock running and no patch (release 1.1) | measured | 18.36 mW | `make idle-power` |
+| Vt mix | SLVT at most 32% of cells | 12.1% | `make check-implementation` |
+| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 241.920 x 151.200 um (1.6000:1, 36,578 um²), 55.83% with taps | `make check-implementation`, sign-off `goals` |
 | Pin sides and macros | patch west, batch east, APB, TAP and scan south | as planned, macros R0 or MY | `make check-implementation` |
 | Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Global route | no overflow | missed: one gcell edge one track over at the first and at the incremental route (M3, the north index buffer's lower corner); no router marker after detailed routing | `make grt`, runs/route-10.rst |
+| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/route-11.rst |
 | Scan | 24 chains within one flop | 683 to 684 flip-flops, 5 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
 | BIST through the TAP on the final netlist | March, all eight macros | passes in 5,116 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Final netlist against the RTL | equal | 51,128 of 51,131 compare points proved, 3 rest on its random runs of 20,000 cycles; index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
+| Final netlist against the RTL | equal | 16,471 of 16,477 registers' next states proved, 6 rest on its 64 random runs of 20,000 cycles (no difference); index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
 | RTL from drawn and all-ones start states | bench passes | 48 of 48 runs pass, a register left without its reset fails | `make bench-starts`, `make bench-starts-bad` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.88%, VSS 0.91% at 39.9 mW (TT, sustained maximum-factor section); 1.13% at 1.25 times that power | sign-off `ir` |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.88%, VSS 0.91% at 39.8 mW (TT, sustained maximum-factor section); 1.13% at 1.25 times that power | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
 | Hand-off views | read back by the integrating level | pass at SS and FF | `make handoff-check`, `make check-abstract` |
-| Hold buffers (release 1.1) | counted by cause | 6,419 (405.2 um²): 205 at macro inputs, 46 between `clk` and `pclk`, 4,650 on shift paths, 1,518 other | `make hold-buffers` |
-| Clock trees | no target set | `clk` 219.9 to 264.3 ps, skew 44.4 ps; `pclk` 97.8 to 106.8 ps | `make clock-report` |
+| Hold buffers (release 1.1) | counted by cause | 6,390 (403.4 um², delay cells HB1xp67 to HB4xp67): 211 at macro inputs, 43 between `clk` and `pclk`, 4,654 on shift paths, 1,482 other | `make hold-buffers` |
+| Clock trees | no target set | `clk` 220.1 to 264.3 ps, skew 44.2 ps; `pclk` 97.6 to 106.7 ps | `make clock-report` |
 
 ## Status
 
@@ -87,8 +87,8 @@ with no router marker. The final cells then fell short of the floorplan's planne
 dd1d512 derives the die from a factor measured on that layout, taps included: 543 rows, 55.96%. The
 run record gives the nine trials.
 
-Six defects were then found on `route-9`'s RTL and mended, each with a bench run (for the log check a bad input) that fails
-before its mend and passes after it (run record `route-10`). `hs_ready` now falls once 256 records are held
+Six defects were then found on `route-9`'s RTL and mended, each with a bench run (for the log check
+a bad input) that fails before its mend and passes after it (run record `route-10`). `hs_ready` now falls once 256 records are held
 between acceptance and retirement, where 258 were taken before. Resends carry a two-bit patch number,
 so a later patch's resends no longer enter a held patch's vertex stream, and step tables are named
 by a sequence of patches with rows, so an isoline no longer takes the step of one four patches before
@@ -98,16 +98,20 @@ triangle's inner rings take their third from the factor unit with the descriptor
 beat leaves with its closing group, so the worst first batch over 240 single patches falls from 29
 to 24 cycles. The flow's log check stops on one unconstrained endpoint or one port without a budget,
 as on many. `route-10` took the mends through a new layout and a whole sign-off: SIGNOFF PASS, 28
-checks passed, `make dft` passed, with the area target met by 11 um² and one global-route edge one
-track over. `runs/signoff.csv` holds `route-10`'s figures.
+checks passed, `make dft` passed, with the area target met by 11 um² but one global-route edge one
+track over at the north index buffer's lower corner. Commit f2c65ad holds back less of the lightly
+used vertical layers M5 and M7, which gives that corner the track, and `route-11` took it through a
+second whole run: SIGNOFF PASS with 28 checks passed, `make dft` passed, no edge over at either
+global route and 14,463 um² of cells. `runs/signoff.csv` holds `route-11`'s figures.
 
 Release 1.1 is not declared, and no release run was made. The release bars admit nothing open, and
 `tb/pending` lists mutant survivors 16, 107 and 109 (see Open), which need bench runs that have not
 been written. A release run would also take a second whole run from the commit that holds
-`route-10`'s figures.
+`route-11`'s figures.
 
 Closed: release 1.0 and its release run, SIGNOFF PASS at release 1.1's RTL with the six mends
-(`route-10`), the area and power targets of release 1.1 and the idle power (`route-10`), the first
+(`route-11`), the area and power targets of release 1.1 and the idle power (`route-11`), global
+routing without overflow (`route-11`), the first
 batch within 24 cycles for every patch measured, the die derived at 56% with the taps counted, the
 RTL with register classes and bank gates, the bench from drawn and all-ones start states, coverage and
 the mutant thresholds, the layout to GDS in every mode at both corners, production test on the final
@@ -119,19 +123,15 @@ Open:
 
 - Release 1.1. Not declared: `tb/pending` holds mutant survivors 16, 107 and 109, which the release
   bars do not admit, and no release run was made.
-- Global route. `route-10` leaves one gcell edge one track over the capacity kept for detailed
-  routing, at the first and at the incremental route, on M3 in the column at the north index
-  buffer's lower corner, where the shared write bus runs along the buffers' pin edges. The router
-  reports free tracks there and detailed routing left no marker, but the target of no overflow is
-  missed. Holding back a fifth of M3 instead of a quarter made it two edges and one (run record).
 - First batch. The worst patch measured takes exactly 24 cycles, so the goal has no margin: its
   eighth vertex lies in its sixth row, and each row takes a cycle in the planner.
-- Sign-off's `rtl` check proves 51,128 of its 51,131 compare points; three (`pd_sa[102]`,
-  `pd_sb[102]` and `pd_sb[126]` of the factor unit) rest on its random runs of 20,000 cycles.
+- Sign-off's `rtl` check proves 16,471 of the 16,477 registers' next states; six (bit 8 of one
+  divider's partial remainder, `pd_sa[102]`, `pd_sa[31]` and three more of the factor unit) rest on
+  its 64 random runs of 20,000 cycles.
 - Mutants. The check passes with 27 of 30 mutants caught in the whole draw and 17 of 20 in the
   control draw. Every survivor differs from the RTL at its own module's outputs (`make proofs`,
-  tests/proofs, not run as a whole on `route-10`'s RTL; see the run record). Survivors 16, 107 and 109
-  (the last two numbered 106 and 108 in `route-10`'s draw, the same mutations) would be caught by bench runs that
+  tests/proofs, not run as a whole on the final RTL; see run record `route-10`). Survivors 16, 107 and 109
+  (the last two numbered 106 and 108 in the final RTL's draw, the same mutations) would be caught by bench runs that
   have not been written, and `tb/pending` lists them. Survivors 0, 8 and 98 are argued not to reach
   the block's pins, with no proof at the top level. Mutant 0 was set aside by sign-off's own rule in
   `route-9` only.
@@ -183,7 +183,7 @@ memory than a machine of 47 GB has.
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
 the hand-off views (`make handoff`: LEF, Liberty and SPEF by corner, netlist, SDC by mode), runs the
 production-test and implementation checks on the final netlist (`make dft`) and then the whole sign-off
-(one and a half to two and a half hours, up to 38 GB; `route-10` took about 90 minutes with `make dft`). Run nothing
+(one and a half to two and a half hours, up to 38 GB; `route-10` took about 90 minutes with `make dft`, `route-11` about 100 minutes). Run nothing
 large beside it: a CI run started beside one of `route-9`'s sign-offs had it ended by the memory limit. Set `CPUS` and `THREADS` to pin the layout's cores. A layout
 repeats exactly, and every run above used `THREADS=8`.
 
