@@ -233,6 +233,7 @@ def workload():
     cases.add('quad integer 16, stream of 40', 64, [quad16] * 40)
     cases.add('quad integer 64, sustained stream of 8', 64, [uniform(QUAD, INTEGER, 64.0)] * 8)
     cases.add('single patches for the first-batch latency', 64, latency_cases())
+    cases.add('single patches with short first rows for the first-batch latency', 64, short_row_cases())
     return cases
 
 
@@ -265,6 +266,49 @@ def latency_cases():
                 cases.append(uniform(domain, mode, factor))
             for edges, insides in uneven:
                 cases.append(Case(edges, insides, domain, mode))
+    return cases
+
+
+# Factor values that give each segment count from 1 to 5 that a partitioning mode has
+EDGE_COUNTS = {INTEGER: (1.0, 2.0, 3.0, 4.0, 5.0), POW2: (1.0, 2.0, 4.0), FRAC_ODD: (1.0, 3.0, 5.0),
+               FRAC_EVEN: (2.0, 4.0)}
+INSIDE_COUNTS = {INTEGER: (2.0, 3.0, 4.0), POW2: (2.0, 4.0), FRAC_ODD: (3.0,), FRAC_EVEN: (2.0, 4.0)}
+
+
+def short_row_cases():
+    """Patches whose first rows hold few points: every combination of edge counts 1 to 5 against
+    inside counts 2 to 4 in each domain and partitioning mode, then quads with one-segment edges
+    around inside counts 1 and 2 beside long or fractional edges."""
+    cases = []
+    for mode in MODES:
+        edges = EDGE_COUNTS[mode]
+        insides = INSIDE_COUNTS[mode]
+        for e0 in edges:
+            for e1 in edges:
+                for e2 in edges:
+                    for i0 in insides:
+                        cases.append(Case([e0, e1, e2, 0.0], [i0, 0.0], TRIANGLE, mode))
+                    for e3 in edges:
+                        for i0 in insides:
+                            for i1 in insides:
+                                cases.append(Case([e0, e1, e2, e3], [i0, i1], QUAD, mode))
+        for e0 in edges:
+            for e1 in edges:
+                cases.append(Case([e0, e1, 0.0, 0.0], [0.0, 0.0], ISOLINE, mode))
+    uneven = [([1.0, 1.0, 1.0, 2.0], [2.0, 4.0], INTEGER), ([1.0, 2.0, 1.0, 2.0], [2.0, 2.0], POW2),
+              ([1.5, 1.0, 1.0, 5.0], [2.0, 2.0], INTEGER), ([1.0, 1.0, 3.0, 4.0], [2.0, 2.0], INTEGER),
+              ([2.0, 1.0, 2.0, 2.5], [2.0, 2.0], INTEGER), ([2.0, 1.0, 1.0, 64.0], [2.0, 2.5], INTEGER),
+              ([1.0, 1.0, 1.0, 2.0], [1.0, 4.0], INTEGER), ([1.0, 1.0, 1.0, 64.0], [2.0, 2.0], POW2),
+              ([1.0, 2.5, 1.0, 64.0], [1.0, 1.0], FRAC_ODD)]
+    for edges, insides, mode in uneven:
+        cases.append(Case(edges, insides, QUAD, mode))
+    for mode in MODES:
+        for long_edge in (1.5, 2.5, 7.0, 16.0, 64.0):
+            for inside in ((1.0, 1.0), (1.0, 2.0), (2.0, 1.0), (2.0, 2.0), (2.0, 2.5), (1.0, 4.0), (4.0, 2.0)):
+                for side in range(4):
+                    edges = [1.0] * 4
+                    edges[side] = long_edge
+                    cases.append(Case(edges, list(inside), QUAD, mode))
     return cases
 
 
