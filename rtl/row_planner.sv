@@ -1110,7 +1110,13 @@ module row_planner #(
 
   plan_t plan_in;
 
-  assign plan_in = accept ? op0_plan : geometry;
+  // An operation that leaves the ring stage with its row already dealt keeps only the books
+  always_comb begin
+    plan_in = accept ? op0_plan : geometry;
+    if (~accept) begin
+      plan_in.row_sent = early_row;
+    end
+  end
 
   for (genvar s = 0; s < PLAN_GATES; s++) begin : g_plan
     localparam int LOW = PLAN_SLICE * s;
@@ -1222,6 +1228,7 @@ module row_planner #(
 
   logic        plan_go;
   logic        plan_done;
+  logic        early_row;
   logic        d_clear;
   logic [2:0]  res_left;
   logic        creg_moves;
@@ -1280,7 +1287,9 @@ module row_planner #(
   assign resend_hold = (res_left != 3'd0) & (~resend_space | (res_left > 3'd2));
   assign resend_clear = plan_go | (res_left == 3'd0);
   assign creg_room = ~creg_valid | creg_moves;
-  assign plan_go = plan_valid & d_clear & creg_room & row_space & (patch_space | ~plan.first_op);
+
+  // An operation whose row has been dealt needs no row space
+  assign plan_go = plan_valid & d_clear & creg_room & (row_space | plan.row_sent) & (patch_space | ~plan.first_op);
   assign plan_done = plan_go & ((plan.kind != OP_STITCH) | stitch_phase);
   assign taken = plan_done;
 
@@ -1358,6 +1367,21 @@ module row_planner #(
     first_corner = {pos_after, plan.first_uv[15:0], plan.first_uv[31:16]};
     last_corner = {pos_last, plan.last_uv[15:0], plan.last_uv[31:16]};
   end
+
+  // The ring stage's row goes to the dealer while the plan stage's operation sends none, a cycle
+  // before it is planned, so that no row waits behind the planner. It goes early only where it needs
+  // nothing that only the plan stage knows: its operation must start below 113 positions, so that it
+  // resends no corner, and where a reused side follows, end below 113 too, so that the side is not
+  // walked afresh. The planned operation's points bound what it emits.
+  logic [7:0] early_start;
+  logic [8:0] early_end;
+
+  assign early_start = {1'b0, pos_now[6:0]} + {1'b0, plan.points};
+  assign early_end = {1'b0, early_start} + {2'b00, geometry.points};
+  assign early_row = taken & ring_valid & row_space & (plan.row_sent | (emit_points == 7'd0))
+                     & ((ring_op.kind == OP_ROW) | (ring_op.kind == OP_LINE))
+                     & (pos_now[15:7] == 9'd0) & (early_start <= 8'd112)
+                     & ((early_end <= 9'd112) | ~geometry.next_reuse);
 
   // Center entry writes: resent innermost corners, then the rows' own corners
   always_comb begin
@@ -1512,8 +1536,8 @@ module row_planner #(
   end
 
   // Lane row for the dealer. A patch's first row goes straight from the descriptor, so that
-  // its points reach the lanes while the planner takes the operation; the planner then only
-  // keeps the books for it.
+  // its points reach the lanes while the planner takes the operation, and a later row from the
+  // ring stage where it can; the planner then only keeps the books for it.
   assign plan_may_row = (plan.kind == OP_ROW) | (plan.kind == OP_LINE) | (plan.kind == OP_REUSE);
 
   always_comb begin
@@ -1532,6 +1556,20 @@ module row_planner #(
       row_delta_b = pd_l[24*op0_plan.factor +: 24] - pd_sb[24*op0_plan.factor +: 24];
       row_map = op0_plan.map;
       row_wait = (plan_go & (n_res != 3'd0)) | (res_left != 3'd0);
+    end else if (early_row) begin
+      row_valid = (geometry.points != 7'd0);
+      row_points = geometry.points;
+      row_short_a = geometry.short_a;
+      row_short_b = geometry.short_b;
+      row_table = {plan.first_op ? patch_seq + 2'd1 : patch_seq, geometry.factor};
+      row_first = 1'b0;
+      row_last = ~geometry.more_after;
+      row_t0 = geometry.t0;
+      row_full = factor_word(fl, geometry.factor);
+      row_delta_a = factor_word(fl, geometry.factor) - factor_word(fsa, geometry.factor);
+      row_delta_b = factor_word(fl, geometry.factor) - factor_word(fsb, geometry.factor);
+      row_map = geometry.map;
+      row_wait = 1'b0;
     end else begin
       row_valid = plan_done & (emit_points != 7'd0) & ~plan.row_sent;
       row_points = emit_points;
@@ -1551,8 +1589,29 @@ module row_planner #(
     end
   end
 
+  // A patch's length is final at its last operation, or earlier at the operation after which no
+  // row follows while it ends below 113 positions: a later operation could then add positions only
+  // by a resend or the fresh walk of a reused side, and neither happens below 113. The merge can
+  // then send the patch's last position without waiting for the operations that only stitch.
+  logic length_final;
+  logic closes;
+  logic closed_before;
+
+  assign closes = plan.last_op | (~plan.more_after & (pos_next[15:7] == 9'd0) & (pos_next[6:0] <= 7'd112));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_before <= 1'b0;
+    end else if (plan_go) begin
+      closed_before <= (closed_before & ~plan.first_op) | (plan_done & closes);
+    end
+  end
+
+  assign length_final = (closed_before & ~plan.first_op) | (plan_done & closes);
+
   // Patch bounds go out a cycle after the plan, with the resends of the same operation, so that
-  // the merge never sees a position before its resend
+  // the merge never sees a position before its resend. Once the length is final, every later
+  // operation of the patch sends it closed again.
   always_ff @(posedge clk) begin
     if (rst) begin
       patch_open <= 1'b0;
@@ -1561,7 +1620,7 @@ module row_planner #(
     end else begin
       patch_open <= plan_done & plan.first_op;
       patch_grow <= plan_go;
-      patch_close <= plan_done & plan.last_op;
+      patch_close <= plan_go & length_final;
     end
   end
 
