@@ -21,12 +21,13 @@ set_global_routing_layer_adjustment M4 0.05
 # there were one track short; 0.15 moved the edge to the west ports (run record route-8).
 set_global_routing_layer_adjustment M6 0.10
 
-# Hold back less of M5 and M7, the upper vertical layers
+# Hold back a tenth of M5 and M7, the upper vertical layers
 # At the north index buffer's lower corner every vertical track of the column beside it
-# is taken by the wires that turn up into the buffer's pins, one more than the quarter
-# held back leaves, while M5 and M7 carry about a fifth of their tracks over the die.
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M7 0.15
+# is taken by the wires that turn up into the buffer's pins, while M5 and M7 carry about
+# a fifth of their tracks over the die. With 0.15 held back the first route left two
+# edges of that column one track over (run record route-12).
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M7 0.10
 global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
 # Repair on the global routes at both corners, then route the changes again
