@@ -184,3 +184,23 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 0
      - 0
      - 12,379
+   * - ``route-12``
+     - GDS, the first-batch mend; sign-off stopped after 15 checks passed, as the first global route
+       left 2 edges over (slack from the flow's final report, not sign-off's)
+     - 86,765
+     - +21.9
+     - 0
+     - +11.4
+     - 2 edges, 1 track (first route), 0 (incremental)
+     - 0
+     - 12,345
+   * - ``route-13``
+     - GDS, 0.10 of M5 and M7 held back at global routing, whole sign-off (SIGNOFF PASS, 28 passed;
+       cells 14,554 um\ :sup:`2`, over the release's 14,500)
+     - 86,765
+     - +24.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 12,345
