@@ -124,12 +124,9 @@ Plan review
      - serious
      - A global-route trial of the ``route-4`` netlist at the derived outline comes before the RTL
        work, and the east side is arranged to keep the gap's tracks.
-     - Outline trial, run record ``floorplan-3``. Zero overflow at the final layout, run ``route-9``
-       (``route-6`` left 7 edges at the north index buffer's corner, ``route-7`` records the fix,
-       ``route-8`` the M6 setting that the one-row-taller die needed, and ``route-9`` the die derived
-       again, five rows lower). Run ``route-10``, on the RTL with the release's defect mends, left one
-       edge one track over at the north buffer's lower corner, and ``route-11`` clears it by holding
-       back less of M5 and M7
+     - Outline trial, run record ``floorplan-3``. No overflow at the first or the incremental global
+       route of the final layout, run ``route-13``; the run records ``route-6`` to ``route-13`` give
+       the settings that the north index buffer's lower corner needed
    * - 17
      - A 10% area cut is about all that the register changes can remove. The scan flip-flops and their
        QN inverters stay, and the registers' enable and reset gates go, less the new clock gates, their
@@ -139,8 +136,7 @@ Plan review
      - A breakdown of the ``route-4`` layout by unit and cell class gives the estimate before the RTL
        changes.
      - Area breakdown and estimate, run records ``breakdown-1`` and ``route-5``; final area in
-       ``route-9`` (14,427 um\ :sup:`2`, with repair sizing down to the fractional-drive cells) and
-       ``route-11`` (14,463 um\ :sup:`2`)
+       ``route-13`` 14,554 um\ :sup:`2`, 54 um\ :sup:`2` over the target (README, Open)
    * - 18
      - Chains are stitched after placement, before any leaf of the clock tree exists, and ordering them
        by gate group would lengthen the steps between groups and add lockup latches in the congested
@@ -148,7 +144,7 @@ Plan review
      - minor
      - Chains stay stitched by placement and are reordered within themselves after the clock tree, at
        unchanged lengths. Hold buffers are counted by cause.
-     - Chain reorder and hold buffers by cause, runs ``route-5`` and ``route-7`` to ``route-11``.
+     - Chain reorder and hold buffers by cause, runs ``route-5`` and ``route-7`` to ``route-13``.
        ``make dft`` (chains within one flip-flop)
    * - 19
      - A bank behind a gate has buffer levels behind the ``ICGx1``, so its enable must arrive early.
@@ -160,7 +156,7 @@ Plan review
        is judged at RTL time from the enable slacks of ``route-4`` against a lead of 75 ps, and a late
        enable keeps its multiplexer.
      - Enable slack of the placed gates at the slow corner against the lead, runs ``route-5`` and
-       ``route-7`` to ``route-11``.
+       ``route-7`` to ``route-13``.
        Sign-off's setup slack, which includes the clock-gating checks
    * - 20
      - Every check in CI runs the RTL from a zero start, and only sign-off's gate-level check starts

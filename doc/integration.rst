@@ -3,7 +3,7 @@ Integration notes
 
 The expander is hardened once and placed eight times in the geometry engine, one copy beside each
 hull-shader stage. This page tells you what a copy needs from the engine around it. The ports and
-their behaviour are on the interface page. The layout's figures on this page are from run ``route-11``
+their behaviour are on the interface page. The layout's figures on this page are from run ``route-13``
 and its whole sign-off, and ``make integration-figures`` prints them again from any later layout.
 
 Clocks and resets
@@ -51,7 +51,7 @@ to the registers, a table against the transition at the pin. The figures below a
 at a transition of 20 ps. They leave out the board-side driver, like the rest of the views, so a timing
 run that keeps the driver reports latencies longer by its delay.
 
-.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-11``)
+.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-13``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -61,20 +61,20 @@ run that keeps the driver reports latencies longer by its delay.
      - FF minimum (ps)
      - FF maximum (ps)
    * - ``clk``
-     - 191.0
-     - 231.5
-     - 114.2
-     - 149.3
+     - 196.4
+     - 238.0
+     - 118.2
+     - 152.2
    * - ``pclk``
-     - 64.0
-     - 72.8
+     - 54.9
+     - 63.4
+     - 35.1
      - 40.7
-     - 48.8
    * - ``tck``
-     - 82.3
-     - 96.8
-     - 53.7
-     - 62.3
+     - 72.2
+     - 85.7
+     - 47.7
+     - 55.2
 
 Physical
 --------
@@ -92,7 +92,7 @@ block's origin (the lower-left corner of the abstract). Each bump is a 16 x 16 u
 point, over M9 straps of its own net. The layout flow writes the points to ``bumps.csv`` in its build
 folder.
 
-.. list-table:: Net of each bump by its centre, in um from the block's origin (runs ``route-5`` and ``route-7`` to ``route-11``, equal)
+.. list-table:: Net of each bump by its centre, in um from the block's origin (runs ``route-5`` and ``route-7`` to ``route-13``, equal)
    :header-rows: 1
    :stub-columns: 1
    :widths: 20 16 16 16 16 16
@@ -124,11 +124,11 @@ folder.
 
 The static drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the power of the sustained
 maximum-factor workload, and the drops of the block's grid and of yours add. Sign-off's drop analysis
-ran at the workload window's own power, 39.83 mW (run ``route-11``). A static drop is linear in the load
-currents, so the block's drop at 1.25 times that power (49.79 mW) is 1.25 times the measured drop. The
+ran at the workload window's own power, 40.10 mW (run ``route-13``). A static drop is linear in the load
+currents, so the block's drop at 1.25 times that power (50.12 mW) is 1.25 times the measured drop. The
 rest of the limit is left to your grid, from the supply to each bump.
 
-.. list-table:: Static drop on each rail (run ``route-11``)
+.. list-table:: Static drop on each rail (run ``route-13``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -137,9 +137,9 @@ rest of the limit is left to your grid, from the supply to each bump.
      - Block at 1.25 times that power
      - Left to the engine's grid
    * - VDD
-     - 6.14 mV (0.88%)
-     - 7.67 mV (1.10%)
-     - 13.33 mV (1.90%)
+     - 5.30 mV (0.76%)
+     - 6.63 mV (0.95%)
+     - 14.37 mV (2.05%)
    * - VSS
      - 6.35 mV (0.91%)
      - 7.93 mV (1.13%)
@@ -154,7 +154,7 @@ check simulated on the final netlist over that window, and sign-off's extracted 
 figure is an estimate, because the macros have a typical view only and their power is what that view
 states, so the total is an estimate too.
 
-.. list-table:: Power over the workload window (run ``route-11``)
+.. list-table:: Power over the workload window (run ``route-13``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -163,45 +163,49 @@ states, so the total is an estimate too.
      - Eight copies (mW)
      - Share
    * - Clock network (buffers and clock gates)
-     - 7.18
-     - 57.5
+     - 7.22
+     - 57.8
      - 18.0%
    * - Registers
-     - 12.81
-     - 102.5
-     - 32.2%
+     - 12.80
+     - 102.4
+     - 31.9%
    * - Combinational logic
-     - 8.68
-     - 69.5
-     - 21.8%
+     - 8.87
+     - 70.9
+     - 22.1%
    * - SRAMs (estimate)
-     - 11.15
-     - 89.2
-     - 28.0%
+     - 11.21
+     - 89.7
+     - 27.9%
    * - Total (estimate)
-     - 39.83
-     - 318.7
+     - 40.10
+     - 320.8
      - 100%
 
-The total agrees with sign-off's power figure (39.835 mW) to within 0.001 mW. On the router's own
-extraction in place of sign-off's parasitics it is 40.26 mW, 1.1% more and almost all of it switching
+The total agrees with sign-off's power figure (40.097 mW) to within 0.001 mW. On the router's own
+extraction in place of sign-off's parasitics it is 40.52 mW, 1.1% more and almost all of it switching
 power, because that extraction hands the timer each net's capacitance without the couplings that
 sign-off's extraction keeps.
 
-With the clock running and no patch, a copy draws 18.36 mW (eight copies 147 mW; run ``route-11``). ``make idle-power``
+With the clock running and no patch, a copy draws 18.38 mW (eight copies 147 mW; run ``route-13``). ``make idle-power``
 runs the final netlist through the testbench's register test and reads its switching between 120 and
 490 ns, after the resets, while the block is configured and its registers are read over APB and no
 patch is sent, into the power report at TT with sign-off's parasitics. Registers draw 9.73 mW of it
-and the clock network 6.72 mW, because the control registers and the banks whose enables stayed
+and the clock network 6.75 mW, because the control registers and the banks whose enables stayed
 multiplexers are clocked on every edge. Bank gates whose enable is low hold their registers' clocks
 still. The SRAMs' 1.03 mW is their leakage alone, since they are not accessed.
 
 Known limits
 ------------
 
-No target covers the rate of small patches. A stream of triangles whose factors are all 1 is accepted
-once every 5.78 cycles (bench figure ``small_patch_cycles``, sign-off's bench check of run
-``route-11``), so a run of such patches holds the hull stage back to that rate through ``hs_ready``.
+No target covers the rate of small patches. With ``hs_valid`` and ``ds_ready`` held high, a stream of
+triangles whose factors are all 1 is accepted once every 5.9 cycles in integer, power-of-two and
+fractional odd partitioning, and once every 7.0 cycles in fractional even partitioning, where factor 1
+is clamped to two segments (900 triangles of one mode, timed from the 300th; run record
+``route-13``). A run of such patches holds the hull stage back to that rate through ``hs_ready``. The
+bench figure ``small_patch_cycles``, 5.78, times the ``small`` run's stream of 600 such triangles, whose
+modes are drawn at random, from the 300th.
 
 Test
 ----

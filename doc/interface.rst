@@ -246,8 +246,8 @@ positions of a patch's vertex stream (four beats), and the last batch of a patch
 
 An index names a vertex of the same patch by its stream position modulo 256. Triangles are
 consecutive triples of the index stream, counter-clockwise in the (u, v) plane before the coordinates
-are rounded to 16 bits, so a sliver thinner than one output unit can come out with zero or negative
-area. Isoline segments are consecutive pairs, so that a primitive may span two beats. The index stream of a patch is packed
+are rounded to 16 bits, so a triangle less than 1.5 output units thick, measured over its longest
+side, can come out with zero or negative area. Isoline segments are consecutive pairs, so that a primitive may span two beats. The index stream of a patch is packed
 32 indices a row across batch and strip boundaries. A row is short only at the patch's end and when
 the block closes it early, which happens in two cases. The first is when the vertex stream of the
 patch is held by the window rule below and no full row of the patch is waiting. The second is before

@@ -284,11 +284,17 @@ Latency to the first batch
 --------------------------
 
 The first beat leaves once eight vertices of the patch have been generated, or the whole patch if it
-has fewer. A patch whose first row holds eight points or more is therefore quickest, and one whose
-first rows hold one or two points each is slowest, since the planner sends one row a cycle. The
-budget below is that of the worst patch measured, a quad with every edge factor 1 and inside factors 2
-and 2 in fractional odd partitioning, whose eighth vertex lies in its sixth row. The bench times 240
-single patches of every domain and mode sent into an idle block (run ``workload``), and a quad,
+has fewer. The planner takes one operation a cycle: a row of one wedge and ring, the reuse of a side,
+a stitch or a line. A patch's first row goes to the point dealer with the descriptor, and each later
+row from the planner's ring stage, a cycle before its operation is planned, so that an operation
+without points, such as a row of a degenerate ring 1, costs its cycle but holds no row back. The
+slowest patches are therefore those whose eighth vertex, or last, lies in a late operation. The merge
+sends a patch's last position as soon as the planner has passed the last operation with a row, while
+the patch stays below 113 positions, so the operations that only stitch do not hold it. The bench
+times 7,394 single patches sent into an idle block (run ``workload``). The worst, 192 of them at 24
+cycles, are quads whose edges are one segment but for one: in integer and power-of-two partitioning
+with an inside count of 2 in one direction, in fractional odd partitioning with inside factors of 1
+or 2. Their eighth vertex, or last, lies in the seventh operation, after rows without points. A quad,
 integer, factor 16 takes 18 cycles.
 
 .. list-table:: Budget from acceptance to the first beat, worst patch (goal 24 cycles)
@@ -299,9 +305,9 @@ integer, factor 16 takes 18 cycles.
      - Cycles
    * - Skid buffer and store bypass to the factor unit
      - 2
-   * - Factor unit to the planner's descriptor
+   * - Factor unit to the planner's descriptor, with the first row
      - 9
-   * - Planner, six rows of one or two points
+   * - Rows of the next six operations, one a cycle
      - 6
    * - Point dealer
      - 2
@@ -344,15 +350,14 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its registers, latches, clock gates and macros at 220.1 to 264.3 ps and ``pclk``
-its registers at 97.6 to 106.7 ps (``make clock-report``, run ``route-11``). Balancing them would
+with ``clk`` reaching its registers, latches, clock gates and macros at 232.8 to 273.6 ps and ``pclk``
+its registers at 73.0 to 81.3 ps (``make clock-report``, run ``route-13``). Balancing them would
 put a chain of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with
-it, to save only the hold buffers on paths between the two clocks. Of the 6,390 hold buffers of the
-final layout, 43 pad such paths and 32 of those also pad a path within one clock, so the trees'
-difference costs 11 buffers (``make hold-buffers``, run ``route-11``). Most hold buffers, 4,654, pad
-scan shift paths between neighbouring flip-flops, 211 pad macro inputs and 1,482 other paths within
-one clock. All of them are the delay cells HB1xp67 to HB4xp67, which the layout's repair may take
-since run ``route-9``.
+it, to save only the hold buffers on paths between the two clocks. Of the 7,390 hold buffers of the
+final layout, 64 pad such paths and 48 of those also pad a path within one clock, so the trees'
+difference costs 16 buffers (``make hold-buffers``, run ``route-13``). Most hold buffers, 5,699, pad
+scan shift paths between neighbouring flip-flops, 192 pad macro inputs and 1,435 other paths within
+one clock.
 
 Register classes and clock gates
 --------------------------------
@@ -434,17 +439,14 @@ A bank keeps its multiplexer when:
 * it has under 32 bits and no other register on its enable
 * it loads every cycle
 
-The stated lead holds on the layout. In run ``route-11`` a bank gate's lead, the mean clock arrival at
-its flip-flops less the arrival at the gate, is 55.2 to 133.2 ps after the clock tree is built (median
-89.5 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
-meets its clock-gating check at SS. The worst of the bank gates, the batch port's second output slice,
-whose enable takes ``ds_ready``, has +53.2 ps after the clock-tree stage and +49.6 ps on the final
-layout; the lanes' gates have +25.4 and +26.7 ps (``make bank-slack``, and the same script on the
-clock-tree stage). In ``route-10``, whose clock-tree stage is the same, the final figures were +89.2
-and +27.7 ps. In ``route-9`` these were +57.5 and +77.8 ps for the banks and +34.3 and +31.0 ps
-for the lanes, in ``route-8`` these were +57.6 and +86.6 ps for the banks and +30.7 and +34.9 ps
-for the lanes, in ``route-7`` +78.9 and +103.0 ps and +45.3 and +41.2 ps, in ``route-5`` +66.9 and
-+95.1 ps and +30.1 and +43.2 ps.
+The stated lead holds on the layout. In run ``route-13`` a bank gate's lead, the mean clock arrival at
+its flip-flops less the arrival at the gate, is 63.7 to 132.2 ps after the clock tree is built (median
+89.4 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
+meets its clock-gating check at SS. The worst of the bank gates is one of the point dealer's row-map
+gates, +62.4 ps after the clock-tree stage (entry 1) and +88.5 ps on the final layout (entry 3); the
+batch port's second output slice, whose enable takes ``ds_ready``, has +105.6 ps on the final layout,
+and the lanes' gates +32.8 and +33.9 ps (``make bank-slack``, and the same script on the clock-tree
+stage).
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -601,7 +603,7 @@ unit is instanced several times, bits are given per instance.
      - Qualified by
      - Gates
      - Enable
-   * - ``u_row_planner`` valid and busy flags, ``cmd_seen``, patch and result counts, list pointers, floor valid flags
+   * - ``u_row_planner`` valid and busy flags, ``cmd_seen``, ``closed_before``, patch and result counts, list pointers, floor valid flags
      -
      - control
      -
@@ -1029,10 +1031,9 @@ flip-flops on one leaf net of the tree follow each other, which leaves fewer shi
 that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
 flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
 order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
-the reorder adds no latch. In run ``route-11`` it cut the steps between leaf nets from 9,033 to 4,109,
-and 4,654 hold buffers pad shift paths (4,297 in ``route-9`` with 3,558 steps, 3,972 in
-``route-8``, where it left 4,504 steps, 3,197 in ``route-7`` with 3,663, 3,292 in ``route-5``, 7,494 on
-the first gated layout without the reorder, 3,640 in release 1.0).
+the reorder adds no latch. In run ``route-13`` it cut the steps between leaf nets from 8,755 to 4,894,
+and 5,699 hold buffers pad shift paths; the run records give the figures of earlier layouts (7,494 on
+the first gated layout without the reorder).
 
 ``scan_en`` is the test enable of every clock gate, so it opens every gate and a shift clocks every
 flip-flop. It also holds the macros idle. ``test_mode`` replaces each macro's read data with an
@@ -1052,22 +1053,20 @@ die's. Utilization is standard-cell area (taps included, fill and decap excluded
 less the macros, held at 56%. The macros take 8,730 um\ :sup:`2` (two of 16.72 x 84.0, four of
 16.72 x 42.0 and two of 33.25 x 46.8). The plan's estimate was about 8,000 um\ :sup:`2` of cells
 after the clock tree and repair, a core of about 23,000 um\ :sup:`2`. The netlist of release 1.1
-synthesizes to 12,379 um\ :sup:`2` of cells (13,370 um\ :sup:`2` before register classes and bank
+synthesizes to 12,345 um\ :sup:`2` of cells (13,370 um\ :sup:`2` before register classes and bank
 gates, the runs' records give the cause). With 1,195 um\ :sup:`2` more for the scan flip-flops, the
 clock tree, hold buffers, repair and taps add 7.7% net of what repair takes back by sizing down to the
-fractional-drive cells (run record ``route-9``), so it needs 14,620 / 0.56 + 8,730 = 34,837 um\
-:sup:`2` of core. Until ``route-8`` the
-script planned a tenth more and left the taps out.
+fractional-drive cells (run record ``route-9``), so it needs 14,582 / 0.56 + 8,730 = 34,770 um\
+:sup:`2` of core.
 
 The floorplan script derives the outline from these figures. The die's height is a whole number of
 0.27 um rows plus a margin of 2.16 um above and below, its width is 1.6 times its height, and the core
 holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
-comes nearest the needed area is 544 for the netlist of runs ``route-10`` and ``route-11`` (543 in ``route-9``, 548 in
-``route-8`` and 547 until ``route-7``, the last two with the factor of 1.10). The die is 241.920 x
-151.200 um (36,578 um\ :sup:`2`), within the specification's die area of 39,102 um\ :sup:`2`, around a
-core of 237.600 x 146.880 um (4,400 sites by 544 rows, 34,899 um\ :sup:`2`). The final layout of run
-``route-11`` holds 14,463 um\ :sup:`2` of cells without taps and 14,610 um\ :sup:`2` with them,
-against the estimate of 14,620, and stands at 55.83% (``route-9``: 14,427 um\ :sup:`2` and 55.96%). The gap between the two index buffers
+comes nearest the needed area is 543. The die is 241.488 x 150.930 um (36,448 um\ :sup:`2`), within
+the specification's die area of 39,102 um\ :sup:`2`, around a core of 237.168 x 146.610 um (4,392
+sites by 543 rows, 34,771 um\ :sup:`2`). The final layout of run ``route-13`` holds 14,554 um\
+:sup:`2` of cells without taps and 14,701 um\ :sup:`2` with them, against the estimate of 14,582, and
+stands at 56.45%. The gap between the two index buffers
 on the east edge is 50.16 um (54.72 um in the larger die of release 1.0), and global placement holds
 the cells in it to half density (run record ``floorplan-3``).
 
@@ -1087,20 +1086,17 @@ beside the index buffers' banks and the patch pins below the store's. Soft place
 strips between those three macros' backs and the die edge, so that no logic is placed across a macro
 from the rest of its cone. A soft blockage 3 um deep stands in front of every pin edge. The index
 buffers' write-data bus is shared and runs along both of their pin edges from the packer between them,
-so their lanes are 12 um deep and reach 12 um round the corners into the middle (9 um until run
-``route-7``, where the north buffer's lower corner still left global routing one track short). The index buffers'
+so their lanes are 12 um deep and reach 12 um round the corners into the middle. The index buffers'
 pin edges and inner edges also lie on the global router's 0.57 um grid, because a gcell that a macro
 edge cuts loses the tracks of its blocked part. A macro's origin also snaps to the 0.048 um M4 grid,
 so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 1.92 um below its upper
-edge (run ``route-11``). Global routing holds back a quarter of each layer's tracks for detailed routing, but only a
-twentieth of M4, since a bank's pins take every M4 track in front of it, and a tenth of M6, on which
-the wires into the index buffers' first pins come in (run record ``route-8``: with one more row the
-buffers stand 0.57 um further east, and a quarter of M6 left the north buffer's corner one track
-short again).
-In ``route-10`` the column beside the north buffer's lower corner was one track short once more,
-over the vertical layers together, where the wires from the logic between the buffers turn up into
-the north buffer's pins. M5 and M7 carry about a fifth of their tracks over the die, so only 0.15 of
-each is held back, which gives the corner its track (run records ``route-10`` and ``route-11``).
+edge (run ``route-12``). Global routing holds back a quarter of the tracks of M2 and M3 for detailed
+routing, a twentieth of M4, since a bank's pins take every M4 track in front of it, a tenth of M6, on
+which the wires into the index buffers' first pins come in, and 0.15 of M5 and M7, the lightly used
+upper vertical layers, for the column beside the north buffer's lower corner, where the wires from the
+logic between the buffers turn up into its pins and take every vertical track. In run ``route-12`` the
+first global route leaves two edges of that column one track over, and the incremental route after
+repair leaves none.
 
 Power runs on M1 and M2 rails, M5 and M6 straps, a mesh on M7, and M8 and M9 straps for power alone.
 The M7 pairs repeat every 10.8 um, so one would fall in every lane in front of the index buffers. They

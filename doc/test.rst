@@ -24,12 +24,12 @@ Every clock gate takes ``clk`` directly and has ``scan_en`` as its test enable, 
 every flip-flop. In capture ``scan_en`` is low and each gate passes the clock only when its functional
 enable is high, so the patterns also test the gates' enables.
 
-The final layout of run ``route-11`` has 16,397 scan flip-flops and five lockup latches. Lengths count
+The final layout of run ``route-13`` has 16,398 scan flip-flops and two lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
 clock is low. Stitching puts a latch wherever a chain changes clock or steps more than 60 um, and the
 reorder by clock leaf after the tree keeps each chain's latches and ends (the plan, section Scan).
 
-.. list-table:: Chains of run ``route-11`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
+.. list-table:: Chains of run ``route-13`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -38,19 +38,14 @@ reorder by clock leaf after the tree keeps each chain's latches and ends (the pl
      - Lockup latches, after flip-flop
    * - 0
      - 683
-     - 67 (the step from the APB registers into the ``clk`` registers of the patch input) and 175
-       (between the core registers and the batch port's output)
-   * - 17
-     - 683
-     - 311 (between the row planner and the patch store's spare data)
-   * - 18
-     - 683
-     - 22 and 170 (between the patch store's output and the row planner, and between the batch port's
-       output and the index packer)
-   * - 1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13, 15, 16, 20, 21, 22
+     - 67 (the step from the APB registers into the ``clk`` registers of the patch store)
+   * - 11
+     - 684
+     - 83 (between the vertex merge's output and the batch port's output)
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14, 16, 17, 18, 20, 21, 22
      - 683
      - None
-   * - 4, 9, 14, 19, 23
+   * - 3, 7, 15, 19, 23
      - 684
      - None
 
@@ -138,7 +133,7 @@ falling edge in Update-DR of ``BIST_START``, to the done flag of the memory-test
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-11``, ``make bist-tap``)
+.. list-table:: Memory test from the request to done (run ``route-13``, ``make bist-tap``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -170,9 +165,17 @@ isoline, a triangle and a fractional-even quad. The ``edge`` run starts with a q
 detail 20, three culled quads and an isoline of detail 13, with ``ds_ready`` high on 70% of cycles, so
 that rows of two isolines four patches apart meet in the point dealer.
 
-The ``workload`` run reports ``first_batch_cycles`` as the worst of 240 single patches, each sent into
-an idle block with ``ds_ready`` high, and prints the cycles of each. They cover every domain and mode
-at factors 1 to 6, 16 and 64, and uneven sets with one-segment edges.
+The ``workload`` run times the first batch of 7,394 single patches, each sent into an idle block with
+``ds_ready`` high, fails each patch whose first beat leaves more than 24 cycles after acceptance, and
+reports the worst as ``first_batch_cycles``. The first 212 cover every domain and mode at factors 1 to
+6, 16 and 64, fractional triangles and uneven sets; each is sent once ``STATUS`` reads idle, and the
+run prints its cycles. The other 7,182 are the patches whose first rows hold few points: every
+combination of edge counts 1 to 5 against inside counts 2 to 4 in each domain and partitioning mode
+(the counts that the mode has: 1 to 5 integer, 1, 2 and 4 power of two, 1, 3 and 5 fractional odd, 2
+and 4 fractional even; isolines with both factors in that range), and quads whose edges are one
+segment but for one of 1.5, 2.5, 7, 16 or 64 segments, around inside factors 1, 2, 2.5 and 4. Each of
+these is sent 24 cycles after the last beat of the one before. Every patch's stream is compared with
+the model's.
 
 The ``bist`` run checks that the memory-test request acts from the falling edge of ``tck`` in
 Update-DR. The port must be closed by the rising edge that leaves Update-DR, and a test must start
@@ -237,17 +240,13 @@ register therefore rests on reading the RTL (the plan, section Register classes 
 Index slices and sign-off's rtl check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On ``route-6`` and ``route-7``, sign-off's ``rtl`` check found the next state of the connectivity
-unit's 384 index-slice registers (``g_output[0..5].slice``, which drive ``ix_data``) different from the
-RTL and named no cause. Their next state is computed through ``connectivity_slot``, which was the only
-module with unpacked array ports; with those ports packed (commit 1594a3a, behaviour unchanged, proved
-module against module for each ``SLOT``), the check passes on ``route-8``, with 4 of its 51,166 compare
-points (bit 7 of four dividers' partial remainders) resting on its random runs rather than a proof.
-Commit 1e70d21 keeps the packed ports and rebuilds the two-entry arrays inside the slot (again proved
-equal for each ``SLOT``), which synthesizes to ``route-7``'s netlist; the check passes on ``route-9``,
-with 3 of 51,165 compare points (bit 8 of a divider's partial remainder, ``pd_sa[7]`` and ``pd_sb[77]``
-of the factor unit) resting on its random runs.
-``make index-slice-check``, which stood in for the item meanwhile, stays: it evaluates the D input of
+The connectivity unit's 384 index-slice registers (``g_output[0..5].slice``, which drive
+``ix_data``) take their next state through ``connectivity_slot``, which keeps packed ports and builds
+its two-entry arrays inside (the run records ``route-6`` to ``route-9`` tell why). Sign-off's ``rtl``
+check passes on ``route-13`` with 16,465 of 16,477 registers' next states proved; 12 of its 51,133
+compare points, all in the factor unit (bit 7 of five dividers' partial remainders, four bits of
+``pd_sa`` and three of ``pd_sb``), rest on its random runs, which found no difference.
+``make index-slice-check`` also checks the slices: it evaluates the D input of
 each slice flip-flop of a netlist through the cells' Liberty functions, for 4,000 drawn values of
 every register in the slices' cones, against ``packed_data`` as the RTL defines it, and fails when its
 model's two parity inputs are swapped. CI runs it on the placed netlist (``make ci-index-slice``). It
@@ -256,11 +255,10 @@ does not judge the slices' clock-gate enable.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The RTL with register classes and bank gates brings a new mutant draw. In run ``route-5`` the check
-caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the control draw; in ``route-9`` 28
-of 30 (survivor 0 set aside, see below) and 17 of 20, and in ``route-10`` and ``route-11`` 27 of 30 and 17 of
-20. The mends of ``route-10`` shift the draw's numbering, so survivors 107 and 109 below are numbered 106 and
-108 in the draw of ``route-10`` and ``route-11``, with the same mutations. ``make proofs``
+In run ``route-13`` the check caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the
+control draw, one of them by a hang, with survivors 0, 8, 16, 98, 106 and 108. Survivors 106 and 108
+are numbered 107 and 109 below, as in ``route-9``'s draw and in ``tb/pending``; the mutations are the
+same. ``make proofs``
 builds a formal miter of each survivor's module against the mutant and against an unchanged copy
 (``tests/proofs``, whose README gives each mutation and its argument). Every mutant differs from the
 RTL at its own module's outputs within a few cycles, and every copy matches to its bounded depth, so no
