@@ -271,6 +271,7 @@ module row_planner #(
   logic  advance;
   logic  plan_may_row;
   logic  taken;
+  logic  early_row;
   logic  accept;
   op_t   op1_in;
   op_t   op2_in;
@@ -1228,7 +1229,6 @@ module row_planner #(
 
   logic        plan_go;
   logic        plan_done;
-  logic        early_row;
   logic        d_clear;
   logic [2:0]  res_left;
   logic        creg_moves;
