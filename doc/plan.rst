@@ -286,8 +286,11 @@ Latency to the first batch
 The first beat leaves once eight vertices of the patch have been generated, or the whole patch if it
 has fewer. The planner takes one operation a cycle: a row of one wedge and ring, the reuse of a side,
 a stitch or a line. A patch's first row goes to the point dealer with the descriptor, and each later
-row from the planner's ring stage, a cycle before its operation is planned, so that an operation
-without points, such as a row of a degenerate ring 1, costs its cycle but holds no row back. The
+row from the planner's ring stage, a cycle before its operation is planned, wherever the row needs
+nothing that only planning gives: its operation starts below 113 positions, so it resends no corner,
+and where a reused side follows it also ends below 113, so that side is not walked afresh. An
+operation without points, such as a row of a degenerate ring 1, then costs its cycle but holds no row
+back. The
 slowest patches are therefore those whose eighth vertex, or last, lies in a late operation. The merge
 sends a patch's last position as soon as the planner has passed the last operation with a row, while
 the patch stays below 113 positions, so the operations that only stitch do not hold it. The bench

@@ -258,7 +258,7 @@ Mutant survivors
 In run ``route-13`` the check caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the
 control draw, one of them by a hang, with survivors 0, 8, 16, 98, 106 and 108. Survivors 106 and 108
 are numbered 107 and 109 below, as in ``route-9``'s draw and in ``tb/pending``; the mutations are the
-same. ``make proofs``
+same. ``make proofs``, run as a whole on commit 5336b39,
 builds a formal miter of each survivor's module against the mutant and against an unchanged copy
 (``tests/proofs``, whose README gives each mutation and its argument). Every mutant differs from the
 RTL at its own module's outputs within a few cycles, and every copy matches to its bounded depth, so no

@@ -153,7 +153,23 @@ of two and fractional odd: one acceptance every 5.888 cycles; fractional even, w
 clamped to two segments: every 6.977 cycles. The bench figure ``small_patch_cycles`` (5.78) times the
 ``small`` run's stream of 600 triangles whose modes are drawn at random, from the 300th.
 
+Survivor miters and a late RTL fix
+----------------------------------
+
+``make proofs`` on a clean checkout of 2d4e782 (cores 12 to 14) gave the expected verdicts for
+survivors 8, 16, 98, 107 and 109 (each mutant differs at its module's outputs, each copy matches), but
+survivor 0's miter did not build: its reading of the row planner stopped with "identifier
+'early_row' used before its declaration", which the simulator and synthesis had taken. Commit
+5336b39 moves the declaration up, with no change of logic: synthesis of 5336b39 gives this run's
+netlist byte for byte (``cmp`` of the two ``tess_expander.v``), so the layout and sign-off stand for
+it. On 5336b39 survivor 0's miter gives FAIL for the mutant and PASS for the copy, as expected, and
+``make proofs`` as a whole on a clean checkout of 5336b39 (cores 12 to 14, about 16 minutes) gave the
+expected verdict for all six survivors and exited 0.
+
 CI
 --
 
-``.ci/run`` with an empty HOME ran on a clean checkout of commit 2d4e782 (result below).
+``.ci/run`` with an empty HOME on a clean checkout of 2d4e782 passed sign-off's lock, design, bench,
+coverage and mutants checks and the first bench-starts runs, and was stopped for the fix above. It
+then ran on a clean checkout of 5336b39 and passed ("ci: passed") in about 25 minutes, beside
+``make proofs`` on three other cores.

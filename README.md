@@ -16,8 +16,9 @@ memory test.
 Figures come from run `route-13`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=4-11 THREADS=8
 DFT_CPUS=12-14` on a clean checkout of commit 2d4e782 with an empty build folder (run record
 `runs/route-13.rst`). It rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
-`make dft` and gave SIGNOFF PASS with 28 checks passed. Later commits change only documents and the
-recorded figures. The bench figures are from the sign-off's bench check. Paths through the SRAMs are
+`make dft` and gave SIGNOFF PASS with 28 checks passed. Later commits change documents and the
+recorded figures, and commit 5336b39 moves one declaration in the row planner before its first use,
+with no change of logic: synthesis of 5336b39 gives `route-13`'s netlist byte for byte. The bench figures are from the sign-off's bench check. Paths through the SRAMs are
 estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
@@ -88,7 +89,8 @@ Closed: release 1.0 and its release run; SIGNOFF PASS at release 1.1's RTL with 
 (`route-13`); the power target of release 1.1 and the idle power; global routing without
 overflow at the first and the incremental route; the first batch within 24 cycles for every patch
 measured; the die derived at 56% with the taps counted; the RTL with register classes and bank gates;
-the bench from drawn and all-ones start states; coverage and the mutant thresholds; the layout to GDS
+the bench from drawn and all-ones start states; coverage and the mutant thresholds, with the
+survivors' miters run on the final RTL; the layout to GDS
 in every mode at both corners; production test on the final netlist (scan shift through all 24
 chains, memory test through the TAP, four-state reset, capture of a macro's write data); the hand-off
 views and their read-back; and the implementation figures in the table above.
@@ -113,8 +115,9 @@ Open:
   control draw (one of them by a hang). The survivors are 0, 8, 16, 98, 106 and 108. Survivors 16,
   106 and 108 (numbered 107 and 109 in `route-9`'s draw and in `tb/pending`, the same mutations)
   would be caught by bench runs that have not been written. Survivors 0, 8 and 98 are argued not to
-  reach the block's pins, with no proof at the top level. `make proofs` (tests/proofs) holds a miter
-  for each survivor at its module's outputs; it was not run as a whole on the final RTL.
+  reach the block's pins, with no proof at the top level. `make proofs` (tests/proofs), run as a whole
+  on commit 5336b39, shows each survivor's mutant different from the RTL at its own module's outputs
+  and each unchanged copy equal, as expected.
 - Start states. The bench compares port values only in valid beats, so it cannot catch a register
   wrongly put in the data class when only its port values outside those beats change. A probe that
   removed the reset of the index buffer's `e_slot` was not caught. The data class of each register
@@ -160,7 +163,7 @@ design and bench checks (with coverage and mutants), the bench from drawn and al
 (`make bench-starts` and its bad input), synthesis through global placement with its own
 checks, the equivalence of the placed netlist with the RTL, the index-slice check on the placed
 netlist (`make ci-index-slice`), the floorplan check and sign-off's early
-check. It takes about 20 minutes on four free cores. Beside a whole sign-off the two can need more
+check. It takes about 25 minutes on four free cores. Beside a whole sign-off the two can need more
 memory than a machine of 47 GB has.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
