@@ -122,7 +122,17 @@ clock tree took 5.4 less; flip-flops and logic are within 0.4. The hold buffers 
 all on scan shift paths (5,699 against 4,654): the reorder by clock leaf left 4,894 steps between leaf
 nets of the 8,755 that stitching made (``route-11``: 4,109 of 9,033). The smaller netlist gives a die
 one row shorter (543 rows, as in ``route-9``), so the placement, the tree's leaves and the chains all
-differ. No layout was tried to take the area back in this run; the README lists the target as open.
+differ. The README lists the target as open.
+
+A layout trial after the run, not signed off, tested the cause: the same netlist (synthesis of
+5336b39, equal to this run's) laid out at 8 threads with the floorplan's planned cell area set to
+14,620 um\ :sup:`2` (``FLOORPLAN_CELL_AREA``, the figure that gave ``route-11``'s 544 rows) in place
+of the 14,582 derived. The die is then ``route-11``'s, 241.920 x 151.200 um; the reorder leaves 4,292
+steps between leaf nets of 8,950; global routing leaves no edge over at either route and detailed
+routing no marker; the flow's own final report gives setup +18.5 ps at SS and hold +9.4 ps at FF
+(this run: +18.2 and +12.5 by the same report); ``make hold-buffers`` counts 6,200 (4,870 on shift
+paths) and ``make area-breakdown`` 14,456.6 um\ :sup:`2` of cells, under the target. No commit takes
+this setting, and no sign-off ran on it.
 
 Chains and memory test
 ----------------------

@@ -103,7 +103,9 @@ Open:
   than `route-11` although synthesis gave 35 um² less. The hold buffers grew by 1,000 to 7,390 (61 um²
   more), nearly all on scan shift paths (5,699 against 4,654): on the die one row shorter that the
   smaller netlist gives, the reorder by clock leaf leaves 4,894 steps between leaf nets against
-  4,109. Repair buffers took 18 um² more. No layout was tried to take the area back.
+  4,109. Repair buffers took 18 um² more. A layout trial of the same netlist on `route-11`'s
+  544 rows, not signed off and not committed, gives 14,457 um² with 6,200 hold buffers (run record
+  `route-13`); it needs a commit of that floorplan setting and a whole sign-off.
 - First batch. The worst patches measured take exactly 24 cycles, so the goal has no margin. They are
   192 quads whose edges are one segment but for one, whose eighth vertex, or last, lies in their
   seventh operation after rows without points; each operation takes a planner cycle. The bench
