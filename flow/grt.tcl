@@ -24,8 +24,7 @@ set_global_routing_layer_adjustment M6 0.10
 # Hold back a tenth of M5 and M7, the upper vertical layers
 # At the north index buffer's lower corner every vertical track of the column beside it
 # is taken by the wires that turn up into the buffer's pins, while M5 and M7 carry about
-# a fifth of their tracks over the die. With 0.15 held back the first route left two
-# edges of that column one track over (run record route-12).
+# a fifth of their tracks over the die; the run records give the settings tried.
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M7 0.10
 global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose

@@ -21,6 +21,48 @@ proc reorder_step {from to} {
 
 proc leaf_of {inst} { [[$inst findITerm CLK] getNet] getName }
 
+# Order a stretch of units: keep its first and last, group the rest by leaf net
+# Groups follow each other by the median of their stitched positions, and the
+# members of a group keep their stitched order. Where that order would make a step
+# longer than the lockup distance, the stretch is cut in two halves, each ordered
+# the same way; the step where they meet is a step of the stitched chain. A stretch
+# of fewer than six units that cannot be ordered stays as stitched.
+set kept_parts 0
+set split_parts 0
+proc reorder_part {units} {
+  set flat [concat {*}$units]
+  if {[llength $units] < 6} {
+    incr ::kept_parts
+    return $flat
+  }
+  set inner [lrange $units 1 end-1]
+  set groups {}
+  set index 0
+  foreach unit $inner {
+    dict lappend groups [leaf_of [lindex $unit 0]] [list $index $unit]
+    incr index
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    set positions [lsort -integer [lmap member $members { lindex $member 0 }]]
+    lappend keyed [list [lindex $positions [expr {[llength $positions] / 2}]] $members]
+  }
+  set new_units [list [lindex $units 0]]
+  foreach group [lsort -integer -index 0 $keyed] {
+    foreach member [lsort -integer -index 0 [lindex $group 1]] { lappend new_units [lindex $member 1] }
+  }
+  lappend new_units [lindex $units end]
+  set candidate [concat {*}$new_units]
+  set longest 0.0
+  for {set i 1} {$i < [llength $candidate]} {incr i} {
+    set longest [expr {max($longest, [reorder_step [lindex $candidate [expr {$i - 1}]] [lindex $candidate $i]])}]
+  }
+  if {$longest <= $::lockup_distance} { return $candidate }
+  incr ::split_parts
+  set half [expr {[llength $units] / 2}]
+  concat [reorder_part [lrange $units 0 [expr {$half - 1}]]] [reorder_part [lrange $units $half end]]
+}
+
 # Find every listed element by its plain name
 set by_name {}
 foreach inst [$block getInsts] {
@@ -39,7 +81,6 @@ close $listing
 # Reorder the inside of each run of flops between the chain's ends and latches
 set steps_before 0
 set steps_after 0
-set kept_runs 0
 set rewired 0
 set dropped_buffers 0
 set old_nets {}
@@ -85,42 +126,13 @@ foreach line $chains {
       }
     }
 
-    # Keep the first and last units, group the rest by leaf net in placement order
-    set inner [lrange $units 1 end-1]
-    set groups {}
-    set index 0
-    foreach unit $inner {
-      set key [[[[lindex $unit 0] findITerm CLK] getNet] getName]
-      dict lappend groups $key [list $index $unit]
-      incr index
-    }
-    set keyed {}
-    dict for {key members} $groups {
-      set positions [lsort -integer [lmap member $members { lindex $member 0 }]]
-      lappend keyed [list [lindex $positions [expr {[llength $positions] / 2}]] $members]
-    }
-    set new_units [list [lindex $units 0]]
-    foreach group [lsort -integer -index 0 $keyed] {
-      foreach member [lsort -integer -index 0 [lindex $group 1]] { lappend new_units [lindex $member 1] }
-    }
-    lappend new_units [lindex $units end]
-    set candidate [concat {*}$new_units]
-
-    # Take the new order only if no step grows past the lockup distance
-    set longest 0.0
+    set candidate [reorder_part $units]
+    if {[llength $candidate] != [llength $run]} { error "scan reorder: a stretch of chain $k lost elements" }
     set before 0
     set after 0
     for {set i 1} {$i < [llength $run]} {incr i} {
       if {[leaf_of [lindex $run [expr {$i - 1}]]] ne [leaf_of [lindex $run $i]]} { incr before }
       if {[leaf_of [lindex $candidate [expr {$i - 1}]]] ne [leaf_of [lindex $candidate $i]]} { incr after }
-      set longest [expr {max($longest, [reorder_step [lindex $candidate [expr {$i - 1}]] [lindex $candidate $i]])}]
-    }
-    if {$longest > $lockup_distance || [llength $candidate] != [llength $run]} {
-      lappend ordered {*}$run
-      incr kept_runs
-      incr steps_before $before
-      incr steps_after $before
-      continue
     }
     lappend ordered {*}$candidate
     incr steps_before $before
@@ -169,6 +181,6 @@ foreach net [lsort -unique $old_nets] {
 set listing [open $build_dir/scan_chains.txt w]
 puts $listing [join $new_listing "\n"]
 close $listing
-puts [format "scan reorder: %d scan inputs rewired, %d buffers dropped, %d runs kept as they were" \
-  $rewired $dropped_buffers $kept_runs]
+puts [format "scan reorder: %d scan inputs rewired, %d buffers dropped, %d stretches cut in two, %d short stretches kept as stitched" \
+  $rewired $dropped_buffers $split_parts $kept_parts]
 puts [format "scan reorder: steps between leaf nets %d before, %d after" $steps_before $steps_after]
