@@ -125,7 +125,7 @@ Plan review
      - A global-route trial of the ``route-4`` netlist at the derived outline comes before the RTL
        work, and the east side is arranged to keep the gap's tracks.
      - Outline trial, run record ``floorplan-3``. No overflow at the first or the incremental global
-       route of the final layout, run ``route-13``; the run records ``route-6`` to ``route-13`` give
+       route of the final layout, run ``route-15``; the run records ``route-6`` to ``route-13`` give
        the settings that the north index buffer's lower corner needed
    * - 17
      - A 10% area cut is about all that the register changes can remove. The scan flip-flops and their
@@ -136,7 +136,7 @@ Plan review
      - A breakdown of the ``route-4`` layout by unit and cell class gives the estimate before the RTL
        changes.
      - Area breakdown and estimate, run records ``breakdown-1`` and ``route-5``; final area in
-       ``route-13`` 14,554 um\ :sup:`2`, 54 um\ :sup:`2` over the target (README, Open)
+       ``route-15`` 14,417 um\ :sup:`2`, within the target of 14,500 um\ :sup:`2`
    * - 18
      - Chains are stitched after placement, before any leaf of the clock tree exists, and ordering them
        by gate group would lengthen the steps between groups and add lockup latches in the congested
@@ -144,7 +144,7 @@ Plan review
      - minor
      - Chains stay stitched by placement and are reordered within themselves after the clock tree, at
        unchanged lengths. Hold buffers are counted by cause.
-     - Chain reorder and hold buffers by cause, runs ``route-5`` and ``route-7`` to ``route-13``.
+     - Chain reorder and hold buffers by cause, runs ``route-5`` and ``route-7`` to ``route-15``.
        ``make dft`` (chains within one flip-flop)
    * - 19
      - A bank behind a gate has buffer levels behind the ``ICGx1``, so its enable must arrive early.
@@ -156,7 +156,7 @@ Plan review
        is judged at RTL time from the enable slacks of ``route-4`` against a lead of 75 ps, and a late
        enable keeps its multiplexer.
      - Enable slack of the placed gates at the slow corner against the lead, runs ``route-5`` and
-       ``route-7`` to ``route-13``.
+       ``route-7`` to ``route-15``.
        Sign-off's setup slack, which includes the clock-gating checks
    * - 20
      - Every check in CI runs the RTL from a zero start, and only sign-off's gate-level check starts

@@ -3,7 +3,7 @@ Integration notes
 
 The expander is hardened once and placed eight times in the geometry engine, one copy beside each
 hull-shader stage. This page tells you what a copy needs from the engine around it. The ports and
-their behaviour are on the interface page. The layout's figures on this page are from run ``route-13``
+their behaviour are on the interface page. The layout's figures on this page are from run ``route-15``
 and its whole sign-off, and ``make integration-figures`` prints them again from any later layout.
 
 Clocks and resets
@@ -51,7 +51,7 @@ to the registers, a table against the transition at the pin. The figures below a
 at a transition of 20 ps. They leave out the board-side driver, like the rest of the views, so a timing
 run that keeps the driver reports latencies longer by its delay.
 
-.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-13``)
+.. list-table:: Clock tree paths in the timing views, 20 ps at the pin (run ``route-15``)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -61,20 +61,20 @@ run that keeps the driver reports latencies longer by its delay.
      - FF minimum (ps)
      - FF maximum (ps)
    * - ``clk``
-     - 196.4
-     - 238.0
-     - 118.2
-     - 152.2
+     - 195.7
+     - 236.0
+     - 118.0
+     - 150.8
    * - ``pclk``
-     - 54.9
-     - 63.4
-     - 35.1
-     - 40.7
+     - 54.3
+     - 63.2
+     - 34.7
+     - 40.6
    * - ``tck``
-     - 72.2
-     - 85.7
-     - 47.7
-     - 55.2
+     - 71.7
+     - 85.3
+     - 47.5
+     - 55.0
 
 Physical
 --------
@@ -92,7 +92,7 @@ block's origin (the lower-left corner of the abstract). Each bump is a 16 x 16 u
 point, over M9 straps of its own net. The layout flow writes the points to ``bumps.csv`` in its build
 folder.
 
-.. list-table:: Net of each bump by its centre, in um from the block's origin (runs ``route-5`` and ``route-7`` to ``route-13``, equal)
+.. list-table:: Net of each bump by its centre, in um from the block's origin (runs ``route-5`` and ``route-7`` to ``route-15``, equal)
    :header-rows: 1
    :stub-columns: 1
    :widths: 20 16 16 16 16 16
@@ -124,11 +124,11 @@ folder.
 
 The static drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the power of the sustained
 maximum-factor workload, and the drops of the block's grid and of yours add. Sign-off's drop analysis
-ran at the workload window's own power, 40.10 mW (run ``route-13``). A static drop is linear in the load
-currents, so the block's drop at 1.25 times that power (50.12 mW) is 1.25 times the measured drop. The
+ran at the workload window's own power, 39.99 mW (run ``route-15``). A static drop is linear in the load
+currents, so the block's drop at 1.25 times that power (49.99 mW) is 1.25 times the measured drop. The
 rest of the limit is left to your grid, from the supply to each bump.
 
-.. list-table:: Static drop on each rail (run ``route-13``)
+.. list-table:: Static drop on each rail (run ``route-15``)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -137,13 +137,13 @@ rest of the limit is left to your grid, from the supply to each bump.
      - Block at 1.25 times that power
      - Left to the engine's grid
    * - VDD
-     - 5.30 mV (0.76%)
-     - 6.63 mV (0.95%)
-     - 14.37 mV (2.05%)
+     - 5.24 mV (0.75%)
+     - 6.55 mV (0.94%)
+     - 14.45 mV (2.06%)
    * - VSS
-     - 6.35 mV (0.91%)
-     - 7.93 mV (1.13%)
-     - 13.07 mV (1.87%)
+     - 6.13 mV (0.88%)
+     - 7.66 mV (1.09%)
+     - 13.34 mV (1.91%)
 
 Power
 -----
@@ -154,7 +154,7 @@ check simulated on the final netlist over that window, and sign-off's extracted 
 figure is an estimate, because the macros have a typical view only and their power is what that view
 states, so the total is an estimate too.
 
-.. list-table:: Power over the workload window (run ``route-13``)
+.. list-table:: Power over the workload window (run ``route-15``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -163,36 +163,36 @@ states, so the total is an estimate too.
      - Eight copies (mW)
      - Share
    * - Clock network (buffers and clock gates)
-     - 7.22
-     - 57.8
-     - 18.0%
+     - 7.16
+     - 57.3
+     - 17.9%
    * - Registers
-     - 12.80
-     - 102.4
-     - 31.9%
+     - 12.81
+     - 102.5
+     - 32.0%
    * - Combinational logic
-     - 8.87
-     - 70.9
-     - 22.1%
+     - 8.81
+     - 70.5
+     - 22.0%
    * - SRAMs (estimate)
      - 11.21
      - 89.7
-     - 27.9%
+     - 28.0%
    * - Total (estimate)
-     - 40.10
-     - 320.8
+     - 39.99
+     - 319.9
      - 100%
 
-The total agrees with sign-off's power figure (40.097 mW) to within 0.001 mW. On the router's own
-extraction in place of sign-off's parasitics it is 40.52 mW, 1.1% more and almost all of it switching
+The total agrees with sign-off's power figure (39.994 mW) to within 0.001 mW. On the router's own
+extraction in place of sign-off's parasitics it is 40.41 mW, 1.0% more and almost all of it switching
 power, because that extraction hands the timer each net's capacitance without the couplings that
 sign-off's extraction keeps.
 
-With the clock running and no patch, a copy draws 18.38 mW (eight copies 147 mW; run ``route-13``). ``make idle-power``
+With the clock running and no patch, a copy draws 18.32 mW (eight copies 147 mW; run ``route-15``). ``make idle-power``
 runs the final netlist through the testbench's register test and reads its switching between 120 and
 490 ns, after the resets, while the block is configured and its registers are read over APB and no
 patch is sent, into the power report at TT with sign-off's parasitics. Registers draw 9.73 mW of it
-and the clock network 6.75 mW, because the control registers and the banks whose enables stayed
+and the clock network 6.69 mW, because the control registers and the banks whose enables stayed
 multiplexers are clocked on every edge. Bank gates whose enable is low hold their registers' clocks
 still. The SRAMs' 1.03 mW is their leakage alone, since they are not accessed.
 

@@ -353,13 +353,13 @@ handshake's return, which is 4 ``pclk`` cycles. It is given 8 ``pclk`` cycles (4
 ``trst_n`` acts asynchronously and is given one ``tck`` period (40 ns).
 
 In scan shift and capture one tester clock drives ``clk`` and ``pclk``. The two trees are left apart,
-with ``clk`` reaching its registers, latches, clock gates and macros at 232.8 to 273.6 ps and ``pclk``
-its registers at 73.0 to 81.3 ps (``make clock-report``, run ``route-13``). Balancing them would
+with ``clk`` reaching its registers, latches, clock gates and macros at 232.1 to 271.3 ps and ``pclk``
+its registers at 72.3 to 80.3 ps (``make clock-report``, run ``route-15``). Balancing them would
 put a chain of delay cells at the root of the ``pclk`` tree, which moves every APB port budget with
-it, to save only the hold buffers on paths between the two clocks. Of the 7,390 hold buffers of the
-final layout, 64 pad such paths and 48 of those also pad a path within one clock, so the trees'
-difference costs 16 buffers (``make hold-buffers``, run ``route-13``). Most hold buffers, 5,699, pad
-scan shift paths between neighbouring flip-flops, 192 pad macro inputs and 1,435 other paths within
+it, to save only the hold buffers on paths between the two clocks. Of the 5,653 hold buffers of the
+final layout, 55 pad such paths and 36 of those also pad a path within one clock, so the trees'
+difference costs 19 buffers (``make hold-buffers``, run ``route-15``). Most hold buffers, 3,919, pad
+scan shift paths between neighbouring flip-flops, 195 pad macro inputs and 1,484 other paths within
 one clock.
 
 Register classes and clock gates
@@ -442,14 +442,14 @@ A bank keeps its multiplexer when:
 * it has under 32 bits and no other register on its enable
 * it loads every cycle
 
-The stated lead holds on the layout. In run ``route-13`` a bank gate's lead, the mean clock arrival at
-its flip-flops less the arrival at the gate, is 63.7 to 132.2 ps after the clock tree is built (median
-89.4 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
-meets its clock-gating check at SS. The worst of the bank gates is one of the point dealer's row-map
-gates, +62.4 ps after the clock-tree stage (entry 1) and +88.5 ps on the final layout (entry 3); the
-batch port's second output slice, whose enable takes ``ds_ready``, has +105.6 ps on the final layout,
-and the lanes' gates +32.8 and +33.9 ps (``make bank-slack``, and the same script on the clock-tree
-stage).
+The stated lead holds on the layout. In run ``route-15`` a bank gate's lead, the mean clock arrival at
+its flip-flops less the arrival at the gate, is 57.9 to 131.8 ps after the clock tree is built (median
+88.8 ps), because the tree builder puts the gates near the root of their branch. Every gate's enable
+meets its clock-gating check at SS. After the clock-tree stage the worst of the bank gates is the batch
+port's second output slice, whose enable takes ``ds_ready``, at +75.5 ps (+103.8 ps on the final
+layout); on the final layout it is one of the point dealer's row-map gates (entry 0), at +92.4 ps
+(+83.2 ps after the clock-tree stage). The lanes' gates have +26.5 ps after the clock-tree stage and
++35.2 ps on the final layout (``make bank-slack``, and the same script on the clock-tree stage).
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -1032,11 +1032,14 @@ between distant branches of one tree.
 After the clock tree is built, ``flow/scan_reorder.tcl`` reorders each chain within itself so that
 flip-flops on one leaf net of the tree follow each other, which leaves fewer shift steps between leaves
 that need hold delay. A chain keeps its flip-flops, its ends and its lockup latches, and the two
-flip-flops of a synchronizer stay together. A stretch between latches is left as stitched if the new
-order would make a step longer than 60 um, the distance at which the stitch places a lockup latch, so
-the reorder adds no latch. In run ``route-13`` it cut the steps between leaf nets from 8,755 to 4,894,
-and 5,699 hold buffers pad shift paths; the run records give the figures of earlier layouts (7,494 on
-the first gated layout without the reorder).
+flip-flops of a synchronizer stay together. Each stretch between latches keeps its first and last
+flip-flop, and the rest are grouped by leaf net, the groups in the order of their median stitched
+position. Where that order would make a step longer than 60 um, the distance at which the stitch places
+a lockup latch, the stretch is cut in two halves that are ordered the same way and meet at a step of
+the stitched chain, so the reorder adds no latch; a part of fewer than six flip-flops that still
+cannot be ordered stays as stitched. In run ``route-14`` it cut 15 stretches in two and the steps
+between leaf nets from 8,755 to 2,746, and 3,919 hold buffers pad shift paths; the run records give the
+figures of earlier layouts.
 
 ``scan_en`` is the test enable of every clock gate, so it opens every gate and a shift clocks every
 flip-flop. It also holds the macros idle. ``test_mode`` replaces each macro's read data with an
@@ -1067,9 +1070,9 @@ The floorplan script derives the outline from these figures. The die's height is
 holds as many whole 0.054 um sites as the width leaves inside the same margin. The row count whose core
 comes nearest the needed area is 543. The die is 241.488 x 150.930 um (36,448 um\ :sup:`2`), within
 the specification's die area of 39,102 um\ :sup:`2`, around a core of 237.168 x 146.610 um (4,392
-sites by 543 rows, 34,771 um\ :sup:`2`). The final layout of run ``route-13`` holds 14,554 um\
-:sup:`2` of cells without taps and 14,701 um\ :sup:`2` with them, against the estimate of 14,582, and
-stands at 56.45%. The gap between the two index buffers
+sites by 543 rows, 34,771 um\ :sup:`2`). The final layout of run ``route-15`` holds 14,417 um\
+:sup:`2` of cells without taps and 14,563 um\ :sup:`2` with them, against the estimate of 14,582, and
+stands at 55.92%. The gap between the two index buffers
 on the east edge is 50.16 um (54.72 um in the larger die of release 1.0), and global placement holds
 the cells in it to half density (run record ``floorplan-3``).
 
@@ -1092,14 +1095,13 @@ buffers' write-data bus is shared and runs along both of their pin edges from th
 so their lanes are 12 um deep and reach 12 um round the corners into the middle. The index buffers'
 pin edges and inner edges also lie on the global router's 0.57 um grid, because a gcell that a macro
 edge cuts loses the tracks of its blocked part. A macro's origin also snaps to the 0.048 um M4 grid,
-so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 1.92 um below its upper
-edge (run ``route-12``). Global routing holds back a quarter of the tracks of M2 and M3 for detailed
+so ``u_index1`` stands 1.2 um above the core's lower edge and ``u_index0`` 1.65 um below its upper
+edge (run ``route-14``). Global routing holds back a quarter of the tracks of M2 and M3 for detailed
 routing, a twentieth of M4, since a bank's pins take every M4 track in front of it, a tenth of M6, on
-which the wires into the index buffers' first pins come in, and 0.15 of M5 and M7, the lightly used
+which the wires into the index buffers' first pins come in, and a tenth of M5 and M7, the lightly used
 upper vertical layers, for the column beside the north buffer's lower corner, where the wires from the
-logic between the buffers turn up into its pins and take every vertical track. In run ``route-12`` the
-first global route leaves two edges of that column one track over, and the incremental route after
-repair leaves none.
+logic between the buffers turn up into its pins and take every vertical track. In run ``route-14``
+neither the first global route nor the incremental route after repair leaves an edge over.
 
 Power runs on M1 and M2 rails, M5 and M6 straps, a mesh on M7, and M8 and M9 straps for power alone.
 The M7 pairs repeat every 10.8 um, so one would fall in every lane in front of the index buffers. They

@@ -24,12 +24,12 @@ Every clock gate takes ``clk`` directly and has ``scan_en`` as its test enable, 
 every flip-flop. In capture ``scan_en`` is low and each gate passes the clock only when its functional
 enable is high, so the patterns also test the gates' enables.
 
-The final layout of run ``route-13`` has 16,398 scan flip-flops and two lockup latches. Lengths count
+The final layout of run ``route-15`` has 16,398 scan flip-flops and two lockup latches. Lengths count
 flip-flops alone, and a lockup latch adds no shift cycle, since it is transparent while the launching
 clock is low. Stitching puts a latch wherever a chain changes clock or steps more than 60 um, and the
 reorder by clock leaf after the tree keeps each chain's latches and ends (the plan, section Scan).
 
-.. list-table:: Chains of run ``route-13`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
+.. list-table:: Chains of run ``route-15`` (``build/flow/scan_chains.txt``, ``make scan-chains``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -133,7 +133,7 @@ falling edge in Update-DR of ``BIST_START``, to the done flag of the memory-test
 synchronizer on ``tck``, so it can be read two ``tck`` cycles later, and a poll every microsecond
 finishes within a few scans.
 
-.. list-table:: Memory test from the request to done (run ``route-13``, ``make bist-tap``)
+.. list-table:: Memory test from the request to done (run ``route-15``, ``make bist-tap``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -243,8 +243,8 @@ Index slices and sign-off's rtl check
 The connectivity unit's 384 index-slice registers (``g_output[0..5].slice``, which drive
 ``ix_data``) take their next state through ``connectivity_slot``, which keeps packed ports and builds
 its two-entry arrays inside (the run records ``route-6`` to ``route-9`` tell why). Sign-off's ``rtl``
-check passes on ``route-13`` with 16,465 of 16,477 registers' next states proved; 12 of its 51,133
-compare points, all in the factor unit (bit 7 of five dividers' partial remainders, four bits of
+check passes on ``route-15`` with 16,464 of 16,477 registers' next states proved; 13 of its 51,133
+compare points, all in the factor unit (bit 7 of six dividers' partial remainders, four bits of
 ``pd_sa`` and three of ``pd_sb``), rest on its random runs, which found no difference.
 ``make index-slice-check`` also checks the slices: it evaluates the D input of
 each slice flip-flop of a netlist through the cells' Liberty functions, for 4,000 drawn values of
@@ -255,7 +255,7 @@ does not judge the slices' clock-gate enable.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-In run ``route-13`` the check caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the
+In run ``route-15`` the check caught 27 of the 30 mutants of the whole draw and 17 of the 20 of the
 control draw, one of them by a hang, with survivors 0, 8, 16, 98, 106 and 108. Survivors 106 and 108
 are numbered 107 and 109 below, as in ``route-9``'s draw and in ``tb/pending``; the mutations are the
 same. ``make proofs``, run as a whole on commit 5336b39,

@@ -204,3 +204,23 @@ of its name. Figures of ``route-1`` that were not kept are marked so, and ``floo
      - 0
      - 0
      - 12,345
+   * - ``route-14``
+     - GDS, chain stretches cut in two by the reorder, whole sign-off (SIGNOFF FAIL on a pending row
+       alone, 27 passed; cells 14,417 um\ :sup:`2`)
+     - 86,765
+     - +25.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 12,345
+   * - ``route-15``
+     - GDS, as ``route-14`` with the pending row taken out, whole sign-off (SIGNOFF PASS, 28 passed;
+       cells 14,417 um\ :sup:`2`)
+     - 86,765
+     - +25.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 12,345

@@ -13,45 +13,44 @@ memory test.
 
 ## Targets and results
 
-Figures come from run `route-13`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=4-11 THREADS=8
-DFT_CPUS=12-14` on a clean checkout of commit 2d4e782 with an empty build folder (run record
-`runs/route-13.rst`). It rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
+Figures come from run `route-15`, a whole `make signoff SIGNOFF_ARGS="--record -j 6" CPUS=4-11 THREADS=8
+DFT_CPUS=12-14` on a clean checkout of commit 3d617a3 with an empty build folder (run record
+`runs/route-15.rst`). It rebuilt the block from synthesis to GDS, wrote the hand-off views, passed
 `make dft` and gave SIGNOFF PASS with 28 checks passed. Later commits change documents and the
-recorded figures, and commit 5336b39 moves one declaration in the row planner before its first use,
-with no change of logic: synthesis of 5336b39 gives `route-13`'s netlist byte for byte. The bench figures are from the sign-off's bench check. Paths through the SRAMs are
+recorded figures. The bench figures are from the sign-off's bench check. Paths through the SRAMs are
 estimates, because the macros have typical timing views only.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +24.8 ps worst slack, all four modes | sign-off `slack` |
-| Hold at FF | 8 ps uncertainty | +10.6 ps worst slack, all four modes | sign-off `slack` |
+| Core clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | +25.1 ps worst slack, all four modes | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +13.3 ps worst slack, all four modes | sign-off `slack` |
 | APB and TCK | 200 MHz and 25 MHz, asynchronous | met, crossings bounded by one core period | sign-off `slack`, `crossings` |
 | Port budgets | patch 355 ps, batch 445 ps, APB 45%, TAP and scan 40% | met | sign-off `slack` |
-| Clock-gate enables | met at SS | worst bank gate +88.5 ps, lanes' gates +33.9 ps | sign-off `slack`, `make bank-slack` |
+| Clock-gate enables | met at SS | worst bank gate +92.4 ps, lanes' gates +35.2 ps | sign-off `slack`, `make bank-slack` |
 | Slew, capacitance, fanout | Liberty limits, 60 ps at every output | met | sign-off `electrical` |
 | First batch after acceptance | at most 24 cycles | 24 cycles, the worst of 7,394 single patches sent into an idle block: every domain and mode, every combination of edge counts 1 to 5 against inside counts 2 to 4, and uneven factors; the run fails a patch over 24 | bench `workload` |
 | Quad, integer, factor 16, generation | 37 cycles | 37 cycles | bench `workload` |
 | Quad, integer, factor 16, output | about 48 cycles | 48 cycles | bench `workload` |
-| Size | about 50,000 instances | 86,765 cells synthesized, 102,095 placed without taps and fill | synthesis, `make check-implementation` |
-| Standard-cell area (release 1.1) | at most 14,500 um² | 14,554 um², 7.7% less than 15,774 um² in `route-4`; missed by 54 um² | sign-off `cell_area_um2`, `make area-breakdown` |
-| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 40.10 mW (55.18 mW in `route-4`) | sign-off `power` |
-| Idle power, clock running and no patch (release 1.1) | measured | 18.38 mW | `make idle-power` |
-| Vt mix | SLVT at most 32% of cells | 12.3% | `make check-implementation` |
-| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 241.488 x 150.930 um (1.6000:1, 36,448 um²), 56.45% with taps | `make check-implementation`, sign-off `goals` |
+| Size | about 50,000 instances | 86,765 cells synthesized, 99,854 placed without taps and fill | synthesis, `make check-implementation` |
+| Standard-cell area (release 1.1) | at most 14,500 um² | 14,417 um², 8.6% less than 15,774 um² in `route-4` | sign-off `cell_area_um2`, `make area-breakdown` |
+| Power, sustained maximum-factor section (release 1.1) | at most 49.7 mW | 39.99 mW (55.18 mW in `route-4`) | sign-off `power` |
+| Idle power, clock running and no patch (release 1.1) | measured | 18.32 mW | `make idle-power` |
+| Vt mix | SLVT at most 32% of cells | 12.6% | `make check-implementation` |
+| Outline | rectangle 1.6:1 at the die, at most 39,102 um², 56% utilization (no lower than 55.5%) | die 241.488 x 150.930 um (1.6000:1, 36,448 um²), 55.92% with taps | `make check-implementation`, sign-off `goals` |
 | Pin sides and macros | patch west, batch east, APB, TAP and scan south | as planned, macros R0 or MY | `make check-implementation` |
 | Layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 | sign-off `routing` |
-| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/route-13.rst |
+| Global route | no overflow | none, after the first and the incremental route | `make grt`, runs/route-15.rst |
 | Scan | 24 chains within one flop | 683 to 684 flip-flops, 2 lockup latches, reordered by clock leaf after the tree | `make scan-chains` |
 | Scan shift on the final netlist | every chain | passes | `make scan-shift` |
 | BIST through the TAP on the final netlist | March, all eight macros | passes in 5,116 `clk` cycles, and a faulty bank is reported | `make bist-tap`, `make bist-tap-fault` |
 | Control outputs after reset | none unknown, four-state | none unknown, `tck` stopped | `make reset-x` |
-| Final netlist against the RTL | equal | 16,465 of 16,477 registers' next states proved, 12 rest on its 64 random runs of 20,000 cycles (no difference); index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
+| Final netlist against the RTL | equal | 16,464 of 16,477 registers' next states proved, 13 rest on its 64 random runs of 20,000 cycles (no difference); index slices also by drawn states (4,000, no mismatch, bad model rejected) | sign-off `rtl`, `make index-slice-check` |
 | RTL from drawn and all-ones start states | bench passes | 48 of 48 runs pass, a register left without its reset fails | `make bench-starts`, `make bench-starts-bad` |
-| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.76%, VSS 0.91% at 40.1 mW (TT, sustained maximum-factor section); 1.13% at 1.25 times that power | sign-off `ir` |
+| Static IR drop | 3% at 1.25 times the workload's power (2.4% at its own) | VDD 0.75%, VSS 0.88% at 40.0 mW (TT, sustained maximum-factor section); 1.09% at 1.25 times that power | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass (ASAP7 has no LVS deck, wiring traced) | sign-off `drc`, `lvs` |
 | Hand-off views | read back by the integrating level | pass at SS and FF | `make handoff-check`, `make check-abstract` |
-| Hold buffers (release 1.1) | counted by cause | 7,390 (464.8 um²): 192 at macro inputs, 64 between `clk` and `pclk`, 5,699 on shift paths, 1,435 other | `make hold-buffers` |
-| Clock trees | no target set | `clk` 232.8 to 273.6 ps, skew 40.8 ps; `pclk` 73.0 to 81.3 ps | `make clock-report` |
+| Hold buffers (release 1.1) | counted by cause | 5,653 (351.2 um²): 195 at macro inputs, 55 between `clk` and `pclk`, 3,919 on shift paths, 1,484 other | `make hold-buffers` |
+| Clock trees | no target set | `clk` 232.1 to 271.3 ps, skew 39.2 ps; `pclk` 72.3 to 80.3 ps | `make clock-report` |
 
 ## Status
 
@@ -64,7 +63,8 @@ Release 1.1 recovers area and power and mends the defects found since release 1.
 keep their synchronous reset, data registers whose readers a reset register qualifies have none, and
 banks that load under one enable take their clock from gates of 32 to 64 flip-flops (the plan,
 section Register classes and clock gates). The scan chains are reordered within themselves by clock
-leaf once the tree is built, and the die is derived from the netlist with the taps counted.
+leaf once the tree is built, a stretch cut in two wherever its leaf order would step past the lockup
+distance, and the die is derived from the netlist with the taps counted.
 `hs_ready` falls once 256 records are held between acceptance and retirement. Resends carry a two-bit
 patch number, and step tables are named by a sequence of the patches that send rows. The TAP loads
 its instruction and raises the memory-test request on the falling edge of `tck` in Update-IR and
@@ -74,19 +74,20 @@ needs nothing that only planning gives, and the merge sends a short patch's last
 follows, so every patch measured sends its first beat within 24 cycles of acceptance (the plan,
 section Latency to the first batch).
 
-Run `route-13`, a whole `make signoff` on a clean checkout of commit 2d4e782 with an empty build
+Run `route-15`, a whole `make signoff` on a clean checkout of commit 3d617a3 with an empty build
 folder, took this RTL from synthesis to GDS: SIGNOFF PASS with 28 checks passed and `make dft`
-passed, with the figures of the table above, but 54 um² of cells over the release's area target (see
-Open). The run records `breakdown-1`, `floorplan-3`, `gating-1` and `route-5` to `route-13` give the
-trials and layouts on the way. `runs/signoff.csv` holds `route-13`'s figures.
+passed, with the figures of the table above. The run records `breakdown-1`, `floorplan-3`, `gating-1`
+and `route-5` to `route-15` give the trials and layouts on the way. `runs/signoff.csv` holds
+`route-15`'s figures. The final layout needs no ECO or metal-change script, and none of an earlier
+layout is in the tree.
 
 Release 1.1 is not declared, and no release run was made. The release bars admit nothing open, and
 `tb/pending` lists mutant survivors 16, 107 and 109 (see Open), which need bench runs that have not
 been written. A release run would also take a second whole run from the commit that holds
-`route-13`'s figures.
+`route-15`'s figures.
 
 Closed: release 1.0 and its release run; SIGNOFF PASS at release 1.1's RTL with every mend
-(`route-13`); the power target of release 1.1 and the idle power; global routing without
+(`route-15`); the area and power targets of release 1.1 and the idle power; global routing without
 overflow at the first and the incremental route; the first batch within 24 cycles for every patch
 measured; the die derived at 56% with the taps counted; the RTL with register classes and bank gates;
 the bench from drawn and all-ones start states; coverage and the mutant thresholds, with the
@@ -99,19 +100,12 @@ Open:
 
 - Release 1.1. Not declared: `tb/pending` holds mutant survivors 16, 107 and 109, which the release
   bars do not admit, and no release run was made.
-- Area. `route-13` holds 14,554 um² of cells against the release's target of 14,500 um², 91 um² more
-  than `route-11` although synthesis gave 35 um² less. The hold buffers grew by 1,000 to 7,390 (61 um²
-  more), nearly all on scan shift paths (5,699 against 4,654): on the die one row shorter that the
-  smaller netlist gives, the reorder by clock leaf leaves 4,894 steps between leaf nets against
-  4,109. Repair buffers took 18 um² more. A layout trial of the same netlist on `route-11`'s
-  544 rows, not signed off and not committed, gives 14,457 um² with 6,200 hold buffers (run record
-  `route-13`); it needs a commit of that floorplan setting and a whole sign-off.
 - First batch. The worst patches measured take exactly 24 cycles, so the goal has no margin. They are
   192 quads whose edges are one segment but for one, whose eighth vertex, or last, lies in their
   seventh operation after rows without points; each operation takes a planner cycle. The bench
   measures 7,394 chosen patches, not every factor set.
-- Sign-off's `rtl` check proves 16,465 of the 16,477 registers' next states; 12, all in the factor
-  unit (bit 7 of five dividers' partial remainders, four bits of `pd_sa` and three of `pd_sb`), rest
+- Sign-off's `rtl` check proves 16,464 of the 16,477 registers' next states; 13, all in the factor
+  unit (bit 7 of six dividers' partial remainders, four bits of `pd_sa` and three of `pd_sb`), rest
   on its 64 random runs of 20,000 cycles, which found no difference.
 - Mutants. The check passes with 27 of 30 mutants caught in the whole draw and 17 of 20 in the
   control draw (one of them by a hang). The survivors are 0, 8, 16, 98, 106 and 108. Survivors 16,
@@ -171,7 +165,7 @@ memory than a machine of 47 GB has.
 `make signoff` rebuilds everything from a clean checkout to GDS (about 10 minutes on 8 cores), writes
 the hand-off views (`make handoff`: LEF, Liberty and SPEF by corner, netlist, SDC by mode), runs the
 production-test and implementation checks on the final netlist (`make dft`) and then the whole sign-off
-(one and a half to two and a half hours, up to 38 GB; `route-13` took about 115 minutes with `make dft`). Run nothing
+(one and a half to two and a half hours, up to 38 GB; `route-15` took about 95 minutes with `make dft`). Run nothing
 large beside it: a CI run started beside one of `route-9`'s sign-offs had it ended by the memory limit. Set `CPUS` and `THREADS` to pin the layout's cores. A layout
 repeats exactly, and every run above used `THREADS=8`.
 
