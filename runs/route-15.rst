@@ -141,3 +141,14 @@ its bad model. The view latencies of ``clk`` at a 20 ps pin transition are 195.7
 whose enable takes ``ds_ready``, and on the final layout a row-map gate of the point dealer. The
 power split by group agrees with sign-off's 39.994 mW to within 0.001 mW, and the router's own
 extraction gives 40.41 mW.
+
+The figure scripts (``make bank-slack hold-buffers picture``, ``flow/bank_slack.tcl`` on the clock-tree
+stage, ``make area-breakdown idle-power``, ``make integration-figures`` and the hand-off, abstract and
+index-slice checks with their bad inputs) ran on this run's build and gave the same output as on
+``route-14``'s, ``doc/layout.png`` byte for byte.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean checkout of 747e258 (this record's first commit) passed
+("ci: passed") in about 32 minutes on seven cores, beside the figure scripts on four others.
